@@ -1,0 +1,510 @@
+=======================================
+Range scan engine (rse): specification
+=======================================
+
+The range scan engine answers range scans over a B+-tree index that the SSD
+controller keeps in place on flash. A client sends a scan request with a start
+key, an end key, a snapshot version and a tag. The engine descends the tree
+through its node cache, or through memory when a node is not cached, and then
+walks the leaf chain. Each decode lane rebuilds the prefix-compressed keys of
+one leaf at a time and sends every visible record in range to the record port.
+
+The block is built in ASAP7 with core_clk at 900 MHz and is signed off as one
+flat level. The ports and registers as seen by a user are given in the
+interface description (doc/interface.rst). This document gives the formats,
+the behaviour behind the ports, the units, clocking and the floorplan.
+
+Keys
+====
+
+A key is a normalized byte string of 1 to 24 bytes that never ends in a zero
+byte. Inside the engine and on every port a key is a 192-bit value, left
+aligned and zero padded: key byte 0 is bits 191:184, key byte 23 is bits 7:0.
+Two keys compare as unsigned 192-bit numbers, which is the byte-wise
+lexicographic order of the strings.
+
+A key's prefix is its first 8 bytes, bits 191:128, read as an unsigned 64-bit
+number. Separators in inner nodes are prefixes.
+
+Memory formats
+==============
+
+Pages are 4 KiB. Page P lives at byte address P x 4096, so the AXI address is
+``{P[31:0], 12'h000}`` plus the offset inside the page. Multi-byte integers are
+little endian in memory: byte 0 of a field is its bits 7:0. Key bytes are
+stored in key order (key byte 0 at the lowest address). On the 256-bit read
+bus, byte i of a beat is ``axi_rdata[8i+7:8i]``.
+
+Inner node
+----------
+
+Only the first 192 bytes of an inner node page are read, as six beats of 32
+bytes.
+
+=========  =====  ===========================================================
+Bytes      Beat   Field
+=========  =====  ===========================================================
+0-3        0      page number of this node (u32)
+4          0      level (u8), 1 to 15; the node's children are at level - 1
+5          0      separator count n (u8), 0 to 15; the node has n + 1 children
+6-7        0      update version (u16); odd while a writer is changing the node
+8+8j       0-3    separator j, j = 0 to 14, 8 bytes in key order
+128+4i     4-5    child pointer i, i = 0 to 15, a page number (u32)
+=========  =====  ===========================================================
+
+Separators and pointers beyond n are not read; writers fill them with all
+ones. A node whose level is 0 or above 15, or whose count is above 15, is
+malformed.
+
+Child select. For a start-key prefix p, the child taken is the smallest j below
+n with separator j at or above p, or n if there is none. A prefix equal to a
+separator goes to the left child. Because only prefixes are compared, the leaf
+reached can lie left of the start key, and the lane then moves right along the
+sibling links.
+
+Update version. A writer increments the update version before it changes a
+node and again when it has finished, so the version is odd during an update.
+The engine reads the header beat again after the last of the six beats has
+arrived. The fetch is good when both reads gave the same even version. Any
+other outcome is a torn read (new separators with old pointers, for example),
+and the engine fetches the node again. After four fetches that all failed this
+test the scan ends with error NODE_UNSTABLE.
+
+Leaf
+----
+
+A leaf is one whole 4 KiB page. Its first 64 bytes are the header.
+
+=========  ================================================================
+Bytes      Field
+=========  ================================================================
+0-3        page number of this leaf (u32)
+4          level (u8), must be 0
+5          flags (u8); bit 0 is set when the leaf has a right sibling
+6-7        entry count (u16)
+8-9        used bytes (u16), length of the entry area, at most 4032
+10-15      split version (u48)
+16-19      right-sibling page (u32), read only when flag bit 0 is set
+20-23      reserved
+24-47      high key, 24 bytes in key order
+48-63      reserved
+=========  ================================================================
+
+Entries start at byte 64 and follow each other without gaps up to byte
+64 + used. Each entry is:
+
+=========  ================================================================
+Offset     Field
+=========  ================================================================
+0          total length L (u8), 20 to 44
+1          shared-prefix length S (u8)
+2-7        begin version (u48)
+8-13       end version (u48)
+14-19      locator (u48)
+20..L-1    key suffix, L - 20 bytes
+=========  ================================================================
+
+The entry's key is the first S bytes of the previous entry's key followed by
+the suffix, zero padded to 24 bytes. The first entry of every leaf has S = 0.
+An entry is at least 20 bytes long, so at most one entry starts in each
+16-byte word of the page.
+
+An entry is malformed when L is below 20 or above 44, when S + L - 20 is above
+24, when the first entry of a leaf has S other than 0, or when it ends beyond
+byte 64 + used. A leaf is malformed when its used bytes are above 4032, or when
+the number of entries that fill exactly the used bytes differs from the entry
+count. Writers keep the entries of a leaf in ascending key order. The engine
+does not check this order, and sends records in entry order.
+
+A leaf with no right sibling has no upper bound, and its high key is not read.
+In this document such a high key is written as infinity.
+
+Scan semantics
+==============
+
+A scan with start key A, end key B, snapshot V and tag T returns, in key order,
+each visible record whose key K satisfies A <= K <= B. An entry is visible when
+its begin version is at or below V and its end version is above V. A live
+entry has an end version of all ones.
+
+The descent gives the first leaf. Each lane then treats the leaves of its scan
+in chain order as follows, and the reference model in model/ does exactly the
+same.
+
+1. The header is checked: the page number must be the page requested, the
+   level 0 and the used bytes at most 4032. From the second leaf on, a leaf
+   with a right sibling must have a high key above the previous leaf's high
+   key, or the scan ends with error SIBLING_ORDER. This check ends a sibling
+   loop.
+2. When the leaf has a right sibling and A is at or above the high key, the
+   leaf is skipped and the scan goes on at the right sibling.
+3. Otherwise the entries are parsed in order. For each entry with key K:
+
+   a. when the leaf has a right sibling, the split version is at or below V,
+      and K is at or above the high key, the entry is ignored;
+   b. otherwise, when K is above B, the scan ends with success;
+   c. otherwise, when K is at or above A and the entry is visible, a record
+      is sent.
+
+4. When the entries are done, the scan goes on at the right sibling if the
+   leaf has one and B is at or above the high key. Otherwise it ends with
+   success.
+
+The split version rule. A writer that splits a leaf at version W copies the
+upper entries into a new right sibling with begin version W, ends the copies
+left behind at W, lowers the high key and sets the split version to W. A
+snapshot older than the split must therefore read the old copies in the left
+leaf and cannot see the new ones, while a newer snapshot must ignore the
+entries left above the high key. Rule 3a gives both without duplicates.
+
+Checks that find an error end the scan at once with that error. Records sent
+before the error stay sent. Entry checks apply to the entries that the lane
+parses, so a malformed entry after the one that ended the scan is not seen.
+The entry-count check of a leaf is made only when all its entries were parsed.
+
+Every scan ends with exactly one status beat, which carries the tag, the
+number of records sent and the error code.
+
+Error codes
+-----------
+
+====  ===============  =====================================================
+Code  Name             Cause
+====  ===============  =====================================================
+0x00  OK               none
+0x01  NODE_PAGE        an inner node's page number is not the page fetched
+0x02  NODE_LEVEL       an inner node's level is not the parent's level less
+                       one (for the root, not the root level register)
+0x03  NODE_RESP        a beat of a node fetch or header re-read had an error
+                       response (SLVERR or DECERR)
+0x04  NODE_UNSTABLE    four fetches of one node all failed the update
+                       version test
+0x05  NODE_FORMAT      an inner node's level is 0 or above 15, or its count
+                       is above 15
+0x10  LEAF_PAGE        a leaf's page number is not the page fetched
+0x11  LEAF_LEVEL       a leaf's level is not 0
+0x12  LEAF_RESP        a beat of a leaf had an error response
+0x13  LEAF_FORMAT      used bytes above 4032, or an entry count that differs
+                       from the entries in the used bytes
+0x14  ENTRY_FORMAT     a malformed entry
+0x15  SIBLING_ORDER    a right sibling whose high key is not above the
+                       previous leaf's high key
+====  ===============  =====================================================
+
+Checks of one node apply in the order page, format, level. A response error
+on any beat of a fetch wins over the other node checks. In a leaf, a response
+error on a beat that the lane reads wins over the checks of the data in it;
+the header checks apply in the order page, level, used bytes, sibling order.
+
+Command and record formats
+==========================
+
+Command (cmd_data, 512 bits)
+
+=========  =================================================
+Bits       Field
+=========  =================================================
+191:0      start key A
+383:192    end key B
+431:384    snapshot V
+447:432    tag T
+449:448    tree number, 0 to 3
+511:450    reserved, written as zero, ignored
+=========  =================================================
+
+A start key above the end key is legal and gives a scan with no records.
+
+Record beat (rec_tuser = 2'b00, rec_tlast = 0)
+
+=========  =================================================
+Bits       Field
+=========  =================================================
+191:0      key
+239:192    locator
+255:240    tag
+=========  =================================================
+
+Status beat (rec_tuser[0] = 1, rec_tuser[1] = error code not zero,
+rec_tlast = 1)
+
+=========  =================================================
+Bits       Field
+=========  =================================================
+31:0       records sent in this scan
+39:32      error code
+239:40     zero
+255:240    tag
+=========  =================================================
+
+rec_tid gives the lane that ran the scan. A lane keeps one scan from its first
+record to its status beat, so the beats of one tag on one rec_tid form one
+packet, closed by rec_tlast. Packets of different lanes interleave beat by
+beat.
+
+Descent
+=======
+
+The descent takes one request at a time from the dispatcher: the start key's
+prefix and the tree number. It samples the tree's root page and root level
+in the cycle it starts. A root at level 0 is a leaf, and is returned at once as
+the first leaf. Otherwise the descent walks one inner level at a time until the
+child pointer it selects is at level 0, and returns that page.
+
+Node cache
+----------
+
+The cache holds 128 inner nodes, direct mapped. Node page P goes to slot
+s = P[6:0] xor P[13:7]. The slot's tag is the page number in its stored header
+word, its valid bit is a flip-flop, and a hit also needs the stored level to
+be the level expected. Six fakeram_256x128 macros hold the nodes:
+
+==========  ===============================================================
+Macro       Contents of word 2s + r, for row r = 0, 1
+==========  ===============================================================
+u_sep0      8-byte slots 0 and 1 of separator row r
+u_sep1      8-byte slots 2 and 3 of separator row r
+u_sep2      8-byte slots 4 and 5 of separator row r
+u_sep3      8-byte slots 6 and 7 of separator row r
+u_ptr0      child pointers 8r to 8r + 3
+u_ptr1      child pointers 8r + 4 to 8r + 7
+==========  ===============================================================
+
+Row 0 is node bytes 0 to 63: the header word in slot 0 and separators 0 to 6
+in slots 1 to 7. Row 1 is bytes 64 to 127, separators 7 to 14 in slots 0 to 7.
+Within a macro word, the lower-numbered slot is bits 63:0. Fetch beats map
+straight onto the macros: beats 0 and 1 are row 0 (beat 0 into u_sep0 and
+u_sep1, beat 1 into u_sep2 and u_sep3), beats 2 and 3 are row 1 in the same
+way, and beats 4 and 5 are the two pointer rows (low half into u_ptr0, high
+half into u_ptr1).
+
+Cached level, cycle by cycle
+----------------------------
+
+======  ==================================================================
+Cycle   Work
+======  ==================================================================
+0       slot address (row 0) registered into the separator macros
+1       row 0 out; tag, level and valid check; seven compares; child
+        select registered; row 1 read issued
+2       only when row 0 did not decide: row 1 out, eight compares, child
+        select registered; pointer row address registered
+3       pointer row out, 8 to 1 select, next slot hash, registered as the
+        next level's cycle 0
+======  ==================================================================
+
+A register may be added after a macro output where placement needs it. The
+bound is 7 cycles per cached level without contention.
+
+Miss and install
+----------------
+
+A miss clears the slot's valid bit and fetches the node on AXI ID 1 (one burst
+of six beats), writing each beat into the macros as it arrives. When the last
+beat is in, the header beat is read again (one beat, ID 1) and the update
+version test is made. The fetch is installed when the page, format and level
+checks pass, no beat had an error response, and the version test passed. The
+valid bit is then set, unless an invalidate arrived after the fetch was
+issued. Either way the descent goes on from the slot as a cached level. A
+failed check leaves the slot invalid and ends the scan with the error.
+
+Invalidate clears all 128 valid bits in one cycle and marks the fetch in
+flight, if any, so that it never sets its valid bit.
+
+Lanes and fill
+==============
+
+The dispatcher holds each accepted command in a two-entry queue behind the
+command port's skid buffer, passes its prefix and tree to the descent, and
+gives the scan context (keys, snapshot, tag, first leaf, and a descent error
+if there was one) to a free lane, the lowest numbered. Scans start on lanes
+in the order their commands were accepted. A descent error goes to a lane too,
+which sends the status beat at once, so every status beat has a rec_tid.
+
+Each lane owns one fakeram_256x128 leaf buffer, used as a ring of 256 words of
+16 bytes. A lane holds one scan from its first leaf to its status beat. The
+fill unit streams each leaf page that a lane asks for into its ring in 64-byte
+bursts (two beats, AXI ID 0) in page order, and a lane asks for a page only as
+long as its scan needs it. The lane parses the header as soon as words 0 to 3
+have landed, and asks for the right sibling at once when rule 4 will need it,
+so the next leaf streams in behind the one being decoded. When a lane leaves a
+page early (rule 2, rule 3b, an error, or the end of the entries), the fill
+unit issues no more bursts for that page and the lane drops the beats still
+owed.
+
+A lane's free ring words are its credits. The fill unit issues bursts in
+round-robin order over the lanes with at least four free words and a page to
+stream. Read data with one ID return in issue order, so beats for several
+lanes interleave and the bus stays full. A single-port macro takes one access
+per cycle and a beat is two words, so writes have priority at the macro port,
+and a lane that has caught up decodes each word in the cycle it is written
+(cut through). A lane that has fallen behind reads its macro in every cycle
+without a write, and while it is behind the fill unit sends it at most one
+burst in 16 cycles, so that reads outnumber writes and the backlog drains.
+Each lane has a four-record output queue, so a short stall at the merge does
+not put it behind.
+
+The merge is round robin over the lanes with a record ready, one beat per
+cycle.
+
+Throughput
+----------
+
+With two or more lanes streaming, the read bus carries one beat in every
+cycle, which is one leaf per 128 cycles, for read latencies up to 250 cycles.
+That needs 125 bursts in flight, so the fill unit allows 128 outstanding leaf
+bursts. With enough matching entries, the record port carries one record per
+cycle. The testbench measures these as FIGURE leaf_cycles, FIGURE record_pct
+and FIGURE level_cycles (see Verification).
+
+Units
+=====
+
+=================  ========================================================
+Unit               Function
+=================  ========================================================
+rse_dispatch       command port registers and skid buffer, two-entry queue,
+                   descent requests, scan start on lanes
+rse_descent        inner-level walk, node fetch and install checks; holds
+                   rse_node_cache (six macros, valid bits)
+rse_fill           AXI4 read master, burst credits and round robin, node
+                   beat path
+rse_lane           leaf buffer ring, header and entry parse, key rebuild,
+                   range, version, high-key and split rules, record queue
+rse_record_merge   round robin of lane records onto the record port
+rse_csr            register port on reg_clk, register file on core_clk, the
+                   handshake crossing
+rse_sram           wrapper of fakeram_256x128
+rse_clock_gate     wrapper of ICGx1_ASAP7_75t_R
+rse_sync           two-flop synchronizer
+rse_reset_sync     reset synchronizer with scan bypass
+=================  ========================================================
+
+LANES is the top's parameter, 3 or 4. It is set from the first synthesis to
+the value that comes nearest to 50,000 placed instances.
+
+Signals between units
+---------------------
+
+All units run on core_clk (the lanes, the descent, the fill unit and the
+dispatcher behind their own clock gates) and use a synchronous active-low
+reset ``rst_n``. Every signal between units leaves a flip-flop, except a
+unit's ``clk_req`` output, which is its clock gate's enable. A valid and ready
+pair where both are registered transfers on each edge where both are high.
+
+Dispatcher to descent: ``desc_req_valid``, ``desc_req_ready``,
+``desc_req_prefix[63:0]``, ``desc_req_tree[1:0]``. Descent to dispatcher:
+``desc_resp_valid`` (a one-cycle pulse, one for each request, in order),
+``desc_resp_leaf[31:0]``, ``desc_resp_error[7:0]``.
+
+Dispatcher to lanes: ``lane_start[LANES-1:0]`` (a one-cycle pulse) with the
+shared context ``ctx_start_key[191:0]``, ``ctx_end_key[191:0]``,
+``ctx_snapshot[47:0]``, ``ctx_tag[15:0]``, ``ctx_leaf[31:0]`` and
+``ctx_error[7:0]``. Lanes to dispatcher: ``lane_idle[LANES-1:0]``, which falls
+in the cycle after the start pulse and rises when the lane's status beat has
+left it.
+
+Descent to fill unit: ``node_ar_valid``, ``node_ar_ready``,
+``node_ar_page[31:0]``, ``node_ar_len[7:0]`` (5 for a fetch, 0 for the header
+re-read). Fill unit to descent: ``node_r_valid``, ``node_r_data[255:0]``,
+``node_r_resp[1:0]``, ``node_r_last``, with no ready: the descent takes every
+node beat.
+
+Register file to units: ``cfg_enable``, ``cache_invalidate`` (one-cycle
+pulse), ``root_page[4][32]`` and ``root_level[4][4]``, where a page and its
+level change in the same cycle. Units to the register file, one-cycle pulses:
+``ev_record`` and ``ev_scan_done`` from the merge (at the port handshake of a
+record or status beat), with ``ev_error_code[7:0]`` and ``ev_error_tag[15:0]``
+on a status beat, ``ev_node_fetch`` from the descent and ``ev_leaf_page`` from
+the fill unit (a page taken on for a lane).
+
+The lane and fill unit exchange page requests, page abandon, credits and
+beats, and the lanes hand records to the merge. These interfaces lie inside the
+leaf data path and are described in the RTL.
+
+Register file
+=============
+
+The registers are 32 bits wide, at byte addresses that are multiples of four.
+The register file lives on core_clk. Registers, their reset values and the
+crossing are given in the interface description.
+
+A write to ROOT_LEVEL_STAGE only stages a level. A write to ROOT_PAGE t then
+sets tree t's root page and its level (the staged value) in one core_clk
+cycle, so a descent never sees a new page with an old level. A descent samples
+both when it starts, so a root change during a descent affects the scans that
+start after it.
+
+Clocks, resets and modes
+========================
+
+==========  ===========  ============  =====================================
+Clock       Port         func          shift
+==========  ===========  ============  =====================================
+core_clk    core_clk     1.111 ns      10 ns
+reg_clk     reg_clk      10 ns, asynchronous to core_clk  10 ns
+==========  ===========  ============  =====================================
+
+The modes are func (scan_en and scan_mode at 0) and shift (both at 1). Setup
+uncertainty is 33 ps and hold uncertainty 8 ps in both. Every functional
+flip-flop is a scan flip-flop (SDFHx1, with only QN and no asynchronous reset),
+so the logic uses synchronous resets.
+
+core_rst_n and reg_rst_n are asynchronous and active low. Each is taken into
+its own clock domain by rse_reset_sync, two flip-flops in series whose first
+input is the raw reset; in scan_mode the raw reset is passed through instead.
+An internal reset therefore starts at the second edge of its clock after the
+pin falls and ends at the second edge after it rises.
+
+Each reset must be held low for at least 40 ns (four reg_clk periods). A reg
+side reset needs three reg_clk edges (two through the synchronizer, one to act),
+30 ns, and 40 ns leaves one period for phase. A core reset needs three core_clk
+edges, 3.3 ns. The core side sees the request drop within a further three
+core_clk edges.
+
+Clock gates are ICGx1 behind rse_clock_gate, one for each lane, one for the
+descent with its cache, one for the fill unit and one for the dispatcher, with
+SE on scan_en. A gate's enable is forced on while its domain's reset is
+asserted, because a synchronous reset acts only on a clock edge, and the
+descent's enable includes an invalidate.
+
+There are 16 scan chains, 15 on core_clk and one on reg_clk, inserted after
+global placement and stitched by location. No chain ends on the first stage of
+a synchronizer.
+
+What each reset alone does
+--------------------------
+
+Core reset (core_rst_n) clears every scan, the command queue, the descent, the
+fill unit's bursts and credits, the lanes, the merge, the cache valid bits and
+the whole register file, roots and ENABLE included. Accepted tags are dropped
+without a status beat. While the core logic is in reset, cmd_ready, rec_tvalid,
+axi_arvalid and axi_rready are low, and no register request is acknowledged; a
+request that is still raised when the core reset ends is served then. A write
+that was acknowledged just before or during a core reset may have been lost,
+so after a core reset the user rewrites every register and then sets ENABLE.
+The partners of the command, record and read ports must be reset with
+core_rst_n or be idle, because a record packet or read data still owed across a
+core reset would otherwise be joined to a later one.
+
+Register-side reset (reg_rst_n) clears the reg_clk half of the handshake:
+csr_ack, csr_rdata and csr_error go low and a request in progress is dropped.
+The core side sees the request fall and finishes its half of the handshake, so
+no core state is lost. A write that the core had already served stays done.
+The register partner must be reset with reg_rst_n.
+
+Verification
+============
+
+The reference model (model/) implements the scan semantics and formats above,
+builds tree images and computes the expected record streams. The self-checking
+testbench (tb/) runs the design against those images with an AXI4 memory model
+of set read latency. Its workload run prints:
+
+* ``FIGURE leaf_cycles N``: cycles per 4 KiB leaf over the steady-state window
+  of a fill-bound phase with at least three scans active (bound 132);
+* ``FIGURE record_pct N``: records per 100 cycles over a record-bound phase
+  with 24-byte entries that all match (bound at least 95);
+* ``FIGURE level_cycles N``: the most cycles that any cached inner level took
+  without contention, measured at the ports as the growth of the time from
+  command acceptance to the first leaf burst request from one root level to
+  the next, with every node cached (bound 7).
