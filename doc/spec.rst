@@ -136,8 +136,9 @@ same.
    with a right sibling must have a high key above the previous leaf's high
    key, or the scan ends with error SIBLING_ORDER. This check ends a sibling
    loop.
-2. When the leaf has a right sibling and A is at or above the high key, the
-   leaf is skipped and the scan goes on at the right sibling.
+2. When the leaf has a right sibling, its split version is at or below V, and
+   A is at or above the high key, the leaf is skipped and the scan goes on at
+   the right sibling.
 3. Otherwise the entries are parsed in order. For each entry with key K:
 
    a. when the leaf has a right sibling, the split version is at or below V,
@@ -155,7 +156,10 @@ upper entries into a new right sibling with begin version W, ends the copies
 left behind at W, lowers the high key and sets the split version to W. A
 snapshot older than the split must therefore read the old copies in the left
 leaf and cannot see the new ones, while a newer snapshot must ignore the
-entries left above the high key. Rule 3a gives both without duplicates.
+entries left above the high key. Rules 2 and 3a give both without duplicates.
+The writer adds the new sibling's separator to the parent only once no
+snapshot older than W is in use, because a descent through the new separator
+would pass the old copies by.
 
 Checks that find an error end the scan at once with that error. Records sent
 before the error stay sent. Entry checks apply to the entries that the lane

@@ -1,0 +1,233 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by readers who had
+no part in it and who had only the requirements and the plan. They worked
+concrete cases through it and reported the faults that they could show. The
+first round covered ordinary operation, limits and errors, and budgets. The
+second round found five further cases. The table keeps each failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. "Bench" names a run of the top-level testbench (``+test=NAME``).
+
+Ordinary operation
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Four long scans start together. With round robin all four fills end
+       within a few cycles of each other and each lane asks for its next leaf
+       only then, so the bus idles for the read latency every round (about
+       153 cycles a leaf at a latency of 100).
+     - serious
+     - The leaf buffer is a ring. A lane asks for its right sibling as soon as
+       the header shows that it is needed, and bursts are issued against the
+       ring's free words.
+     - Bench workload (four scans in one cycle, latency 100, FIGURE
+       leaf_cycles) and latency250.
+   * - O2
+     - 24-byte entries that all match. A lane that falls behind waits for its
+       fill to end before it decodes, and the record port carries about 0.53
+       records a cycle.
+     - serious
+     - Writes have priority at the macro, a lane that is behind reads in every
+       cycle without a write, and the fill unit throttles it.
+     - Bench workload (record-bound phase, FIGURE record_pct); lane assertion
+       of one word a cycle while unblocked.
+   * - O3
+     - Two scans send records in turn, and without a stream ID the sink files
+       one scan's records under the other.
+     - serious
+     - rec_tid carries the lane, and a lane keeps one scan until its status
+       beat.
+     - Bench monitor on every run: each rec_tid packet holds one tag.
+   * - O4
+     - A tree whose root is a leaf. The descent reads it as an inner node,
+       the tag never matches, and it fetches forever.
+     - serious
+     - The root's level is a register. A root at level 0 goes straight to a
+       lane.
+     - Bench basic (one-leaf tree).
+   * - O5
+     - A start key whose prefix equals a separator lands one leaf left, and
+       the lane's buffer stays busy until the whole skipped leaf has arrived.
+     - minor
+     - A lane that leaves a page early stops its bursts and drops the beats
+       still owed.
+     - Bench basic (equal prefixes, read beats counted per scan).
+
+Limits, errors and mode changes
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A stale root, a node whose header names another page, an error
+       response, or a sibling link back to the same leaf makes the engine
+       fetch forever.
+     - serious
+     - Every install checks page, level, format and responses. A failure
+       leaves the slot invalid and ends the scan with an error. A sibling
+       whose high key is not above the previous leaf's ends the scan.
+     - Bench errors (one case per error code, each followed by a good scan).
+   * - E2
+     - The fetch of node P is served, the host rewrites P and invalidates
+       while the data is in flight, and the install marks the old P valid.
+     - serious
+     - An invalidate marks the fetch in flight, which then never sets its
+       valid bit.
+     - Bench invalidate (an invalidate in each cycle of a node fetch, then a
+       scan that only the new P satisfies).
+   * - E3
+     - With the engine idle its clock gates are closed, so a synchronous
+       reset never reaches the valid bits or a lane's output valid.
+     - serious
+     - Each gate's enable is forced on while its domain's reset is asserted,
+       and the descent's enable includes an invalidate.
+     - Bench resets (reset of each domain while idle); four-state simulation
+       after reset; gate-level runs from random starts.
+   * - E4
+     - A core reset between the acknowledge and the read-data capture on
+       reg_clk clears the read-data register, so the read returns zero or a
+       mix of bits.
+     - serious
+     - The read-data register has no reset and is loaded only when a request
+       is served. Each reset lasts at least four reg_clk periods.
+     - Bench resets (a core reset in each reg_clk cycle of a register read).
+   * - E5
+     - A record waits with rec_tready low when core_rst_n falls, rec_tvalid
+       drops without a handshake, and the next scan joins the open packet.
+     - serious
+     - The command, record and read partners are reset with core_rst_n or are
+       idle, and accepted tags are dropped without a status beat.
+     - Bench resets (core reset in mid-traffic, then a command in the first
+       cycle after the reset).
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A clock trunk with taps 100 to 270 um apart skews by 120 to 185 ps at
+       SS, so hold needs thousands of buffers and the port registers at the
+       two ends miss the port skew limit.
+     - serious
+     - One balanced tree over every register, with a skew budget of 30 ps at
+       SS and FF.
+     - Clock tree stage skew report at SS and FF; sign-off clocks check (not
+       run yet).
+   * - B2
+     - Horizontal routing over upright lane macros that block M1 to M4 over
+       84 of 101 um leaves M6 alone for about 1,410 wires at one cut.
+     - serious
+     - The descent exchanges only the start key's prefix and the first leaf
+       page with the rest. The fill unit and the merge sit between the lane
+       pairs, and every macro stands flush with the south edge, which leaves
+       a continuous strip of rows along the north edge (see the second
+       review's case 4 for why the leaf macros are not laid on their side).
+     - Global-route congestion map and overflow at the first routed run (not
+       run yet).
+   * - B3
+     - An SRAM clock lead of 70 ps at SS is about 38 ps at FF, so an SLVT
+       flip-flop wired to an SRAM input has no hold margin.
+     - minor
+     - The lead is at least 45 ps at FF, and flip-flops that drive SRAM
+       inputs are not SLVT.
+     - Hold at FF on the SRAM input pins in sign-off (not run yet).
+   * - B4
+     - The node-beat bus from the fill unit to the first separator pair is
+       about 230 um, not 170.
+     - minor
+     - One register stage in the cache cluster, and the length counted in the
+       budget.
+     - Node-install paths in the placed timing report.
+   * - B5
+     - The unit table and the flip-flop count disagree.
+     - minor
+     - The figures are rederived and replaced by the first synthesis.
+     - Cell and flip-flop counts of the first synthesis in runs/.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A node fetch lands between a writer's separator write and its pointer
+       write, so it holds new separators with old pointers. A start key then
+       selects the wrong child, every check passes, and the records of that
+       child are lost with a success status.
+     - serious
+     - The node header carries an update version that writers make odd during
+       an update. The header beat is read again after the last beat, and the
+       node is fetched again unless both reads gave the same even version, up
+       to four times before NODE_UNSTABLE.
+     - Bench node-version case (an odd or changed version on the first read,
+       then stable; and always odd).
+   * - R2
+     - Three lagging lanes each get one burst in eight cycles, which writes
+       four words and leaves four cycles to read four, so the backlog never
+       shrinks and the bus runs at 75%, 171 cycles a leaf.
+     - serious
+     - A lagging lane gets at most one burst in 16 cycles, so reads outnumber
+       writes and the backlog drains. Each lane has a four-record queue, so a
+       short merge conflict does not put it behind.
+     - Bench record-bound phase with a stall and release (FIGURE
+       leaf_cycles at three and four active scans).
+   * - R3
+     - Root page and level need two register writes many cycles apart, so a
+       scan between them fetches the new root at the old level, or the old
+       root at the new level, and ends with an error on a valid tree.
+     - serious
+     - A ROOT_LEVEL_STAGE write only stages the level, and the ROOT_PAGE
+       write commits page and level in one core_clk cycle. The descent samples
+       the pair when it starts.
+     - Bench csr (root change while scans run).
+   * - R4
+     - The leaf macros laid on their side (rotated by 90 degrees) put the bit
+       cells' fins and gates across the kit's direction. The abstract views
+       pass placement, DRC and LVS, so the fault would show only when the real
+       memory replaces the abstract after the floorplan is frozen.
+     - serious
+     - Macros use R0, R180, MX or MY only. All ten stand upright in facing
+       pairs, flush with the south edge.
+     - The project's floorplan check (macro orientation) in CI.
+   * - R5
+     - The plan did not say whether a core reset clears the roots. If it
+       does, a write acknowledged during the reset is silently lost, and a
+       scan afterwards starts at page 0.
+     - minor
+     - A core reset clears the whole register file, ENABLE included, so no
+       scan starts until the user has rewritten the registers and set ENABLE.
+     - Bench resets (core reset during a register write, then registers read
+       back).
