@@ -196,7 +196,9 @@ Code  Name             Cause
 ====  ===============  =====================================================
 
 Checks of one node apply in the order page, format, level. A response error
-on any beat of a fetch wins over the other node checks. In a leaf, a response
+on any beat of a fetch wins over the other node checks, and the update version
+test comes next, so a torn fetch is fetched again before its page, format and
+level are judged. In a leaf, a response
 error on a beat that the lane reads wins over the checks of the data in it;
 the header checks apply in the order page, level, used bytes, sibling order.
 
