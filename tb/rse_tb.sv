@@ -241,6 +241,8 @@ module rse_tb;
   bit level_waiting = 1'b0;
   longint level_accept_cycle = 0;
   int level_result = -1;
+  realtime level_accept_time = 0.0;
+  realtime level_leaf_time = 0.0;
   localparam int LEAF_WARMUP = 512;
   localparam int RECORD_WARMUP = 64;
 
@@ -268,7 +270,7 @@ module rse_tb;
   // The run ends at the next core_clk edge; the caller waits there.
   function automatic void stop_soon(string text);
     fatal++;
-    $display("ERROR t=%0t core cycle %0d: %s", $time, core_cycle, text);
+    $display("ERROR t=%0.3f ns core cycle %0d: %s", $realtime, core_cycle, text);
     stopping = 1'b1;
   endfunction
 
@@ -282,11 +284,17 @@ module rse_tb;
       finish_run();
 
   // Clocks
+  // Edges are placed at absolute times, so that the 1 ps rounding of each half period does not add up.
   initial begin
+    realtime next_edge;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.111;
-    #0.31;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    next_edge = 0.31;
+    forever begin
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+      next_edge += core_period / 2.0;
+    end
   end
 
   initial begin
@@ -330,12 +338,14 @@ module rse_tb;
         active++;
         if (measure_level) begin
           level_accept_cycle = core_cycle;
+          level_accept_time = $realtime;
           level_waiting = 1'b1;
         end
       end
 
       if (level_waiting && axi_arvalid && axi_arid == 2'd0) begin
         level_result = int'(core_cycle - level_accept_cycle);
+        level_leaf_time = $realtime;
         level_waiting = 1'b0;
       end
 
@@ -448,8 +458,7 @@ module rse_tb;
   class Bench;
 
     task reg_call(input bit write, input logic [7:0] addr, input logic [31:0] wdata, input int kind,
-                            input logic [31:0] expected, input string group, output logic [31:0] rdata,
-                            output bit error);
+                  input logic [31:0] expected, input string group, output logic [31:0] rdata, output bit error);
       int ticket;
       ticket = reg_served + reg_requests.size();
       reg_requests.push_back({write, addr, wdata, 2'(kind), expected});
@@ -670,6 +679,10 @@ module rse_tb;
       reg_read(RECORDS_SENT, value);
       check(value >= 32'(records_before) && value <= 32'(u_record.records), "counters",
             $sformatf("RECORDS_SENT %0d outside %0d to %0d while running", value, records_before, u_record.records));
+
+      // BUSY must be 1 when fewer scans finished during the read than were running before it.
+      done_before = u_record.status_beats;
+      active_before = active;
       reg_read(STATUS, value);
       if (u_record.status_beats - done_before < active_before)
         check(value[0] === 1'b1, "counters", "STATUS.BUSY is 0 while a scan runs");
@@ -972,13 +985,35 @@ module rse_tb;
       check_counters("errors");
     endtask
 
-    // Invalidate in each cycle of a node fetch, with memory rewritten just before it
-    task invalidate_sweep(int first, int last, bit warm);
+    // Invalidate with memory rewritten just before it. One run finds when the node fetch (cold) or the cached descent (warm) happens after the
+    // command. The sweep then moves the command one core cycle at a time against a fixed register
+    // write, so that the invalidate lands in every cycle of that window and some cycles around it.
+    task invalidate_sweep(bit warm);
       int overlaps;
-      overlaps = 0;
+      int steps;
+      realtime issue_time;
+      realtime window_start;
+      realtime window_end;
+      realtime delay;
       u_memory.watch_page = int'(node_word[0]);
-      for (int offset = first; offset <= last; offset++) begin
-        int tag;
+
+      u_memory.use_b = 1'b0;
+      invalidate();
+      if (warm)
+        run_one(0, 1, "invalidate sweep warm-up");
+      @(posedge reg_clk);
+      measure_level = 1'b1;
+      issue_time = $realtime;
+      start_scan(0, 1, spare_tag());
+      wait_idle("invalidate sweep calibration");
+      measure_level = 1'b0;
+      window_start = (warm ? level_accept_time : u_memory.watch_start) - issue_time;
+      window_end = (warm ? level_leaf_time : u_memory.watch_end) - issue_time;
+      steps = int'((window_end - window_start) / core_period) + 60;
+      delay = 10.0 * $ceil((window_end + 10.0 * core_period) / 10.0) - 5.0;
+
+      overlaps = 0;
+      for (int offset = 0; offset <= steps; offset++) begin
         realtime request_time;
         realtime ack_time;
         u_memory.use_b = 1'b0;
@@ -987,14 +1022,14 @@ module rse_tb;
           run_one(0, 1, "invalidate sweep warm-up");
 
         @(posedge reg_clk);
+        measure_level = 1'b1;
         fork
           begin
             repeat (offset) @(posedge core_clk);
-            tag = spare_tag();
-            start_scan(0, 3, tag);
+            start_scan(0, 3, spare_tag());
           end
           begin
-            #95.0;
+            #(delay);
             u_memory.use_b = 1'b1;
             invalidate();
             request_time = u_host.request_time;
@@ -1002,7 +1037,9 @@ module rse_tb;
           end
         join
         wait_idle("scan across the invalidate");
-        if (u_memory.watch_end > 0.0 && request_time < u_memory.watch_end && ack_time > u_memory.watch_start)
+        measure_level = 1'b0;
+        if (warm ? request_time < level_leaf_time && ack_time > level_accept_time
+                 : u_memory.watch_end > 0.0 && request_time < u_memory.watch_end && ack_time > u_memory.watch_start)
           overlaps++;
 
         // Only the rewritten node finds this key.
@@ -1011,21 +1048,20 @@ module rse_tb;
       end
       u_memory.watch_page = -1;
 
-      // The sweep must really place invalidates during the node fetch.
-      $display("invalidate sweep %s: %0d of %0d invalidates overlap the fetch of node %0d",
-               warm ? "after a cached run" : "from a cold cache", overlaps, last - first + 1, node_word[0]);
-      check(warm || overlaps >= 20, "invalidate",
-            $sformatf("only %0d invalidates overlap the node fetch", overlaps));
+      $display("invalidate sweep %0s: %0d offsets, %0d of them overlap the %0s", warm ? "after a cached run" :
+               "from a cold cache", steps + 1, overlaps, warm ? "cached descent" : "node fetch");
+      check(overlaps >= 10, "invalidate",
+            $sformatf("only %0d invalidates overlap the %0s", overlaps, warm ? "cached descent" : "node fetch"));
     endtask
 
     task test_invalidate();
-      u_memory.latency = 12;
+      u_memory.latency = 20;
       setup_case("invalidate", 1'b1);
       load_node();
       enable();
       run_sequential(0, scan_count - 1, 1, "first image");
-      invalidate_sweep(0, 111, 1'b0);
-      invalidate_sweep(72, 104, 1'b1);
+      invalidate_sweep(1'b0);
+      invalidate_sweep(1'b1);
       u_memory.use_b = 1'b1;
       invalidate();
       run_scans(0, scan_count - 1, 4, 2, "second image");
@@ -1222,36 +1258,44 @@ module rse_tb;
     task core_reset_sweep();
       logic [31:0] value;
       logic [31:0] level;
-      for (int step = 0; step < 32; step++) begin
+      for (int step = 0; step < 48; step++) begin
         bit write;
-        logic [31:0] result;
+        bit both;
+        bit done;
         bit error;
+        realtime offset;
+        logic [31:0] result;
         write = step % 2 == 1;
+        both = step >= 32;
+        offset = both ? 5.0 * (step - 32) + 0.4 : 2.5 * step + 0.4;
         set_root(0, 32'h0000_0155 + step, 2);
         fork
-          begin
-            bit done;
-            u_host.access(write, write ? ROOT_PAGE + 8'd4 : ROOT_PAGE, 32'h0000_0ABC + step, result, error, done);
-            check(done, "resets", "register transfer across a core reset did not finish");
-          end
+          u_host.access(write, write ? ROOT_PAGE + 8'd4 : ROOT_PAGE, 32'h0000_0ABC + step, result, error, done);
           begin
             @(posedge reg_clk);
-            #(2.5 * step + 0.4);
-            reset_core(40.0);
+            #(offset);
+            if (both)
+              reset_both(40.0);
+            else
+              reset_core(40.0);
           end
         join
-        check(!error, "resets", $sformatf("core reset %0.1f ns into a transfer gave csr_error", 2.5 * step));
+
+        // Both resets drop the request and clear the registers.
+        check(done || both, "resets", "register transfer across a core reset did not finish");
+        check(!done || !error, "resets", $sformatf("core reset %0.1f ns into a transfer gave csr_error", offset));
         if (write) begin
           reg_read(ROOT_PAGE + 8'd4, value);
           reg_read(ROOT_LEVEL + 8'd4, level);
-          check((value === 32'h0000_0ABC + step && (level === 32'd2 || level === 32'd0)) ||
+          check((!both && value === 32'h0000_0ABC + step && (level === 32'd2 || level === 32'd0)) ||
                 (value === 32'h0 && level === 32'h0), "resets",
-                $sformatf("core reset %0.1f ns into a write: ROOT_PAGE 1 %h, ROOT_LEVEL 1 %h", 2.5 * step, value,
-                          level));
+                $sformatf("%0s reset %0.1f ns into a write: ROOT_PAGE 1 %h, ROOT_LEVEL 1 %h", both ? "both" : "core",
+                          offset, value, level));
           set_root(1, 0, 0);
-        end else begin
+        end else if (done) begin
           check(result === 32'h0000_0155 + step || result === 32'h0, "resets",
-                $sformatf("core reset %0.1f ns into a read: ROOT_PAGE 0 read as %h", 2.5 * step, result));
+                $sformatf("%0s reset %0.1f ns into a read: ROOT_PAGE 0 read as %h", both ? "both" : "core", offset,
+                          result));
         end
       end
     endtask

@@ -32,6 +32,7 @@ module rse_tb_axi_slave (
     logic [7:0]  len;
     logic [63:0] due;
     logic [15:0] fetch;
+    logic        second;
   } burst_t;
 
   // Memory images
@@ -47,7 +48,7 @@ module rse_tb_axi_slave (
   int r_gap_pct = 0;
   bit random_interleave = 1'b0;
 
-  // Update version tampering
+  // Update version tampering. Mode 1 tears the first torn_count fetches of torn_page, mode 2 every one.
   int torn_page = -1;
   int torn_mode = 0;
   int torn_count = 0;
@@ -62,14 +63,12 @@ module rse_tb_axi_slave (
 
   // Counts since the last reset
   int node_reads = 0;
-  int leaf_bursts = 0;
   int leaf_page_starts = 0;
   longint leaf_beats = 0;
   longint node_beats = 0;
 
   // Counts since window_clear
   int window_page_starts = 0;
-  int window_bursts = 0;
   int window_node_reads = 0;
   bit window_node_pages [int];
 
@@ -100,7 +99,7 @@ module rse_tb_axi_slave (
   function automatic void report(string text);
     errors++;
     if (errors <= 20)
-      $display("ERROR axi t=%0t cycle %0d: %s", $time, cycle, text);
+      $display("ERROR axi t=%0.3f ns cycle %0d: %s", $realtime, cycle, text);
   endfunction
 
   // Image loading
@@ -129,13 +128,8 @@ module rse_tb_axi_slave (
     use_b = 1'b0;
   endtask
 
-  function automatic logic [255:0] word(int index);
-    return use_b ? image_b[index] : image_a[index];
-  endfunction
-
   function automatic void window_clear();
     window_page_starts = 0;
-    window_bursts = 0;
     window_node_reads = 0;
     window_node_pages.delete();
   endfunction
@@ -151,17 +145,12 @@ module rse_tb_axi_slave (
 
   function automatic void clear_counts();
     node_reads = 0;
-    leaf_bursts = 0;
     leaf_page_starts = 0;
     leaf_beats = 0;
     node_beats = 0;
     page_slot_count.delete();
     previous_node_page = -1;
     previous_node_len = -1;
-  endfunction
-
-  function automatic int outstanding();
-    return queue_0.size() + queue_1.size();
   endfunction
 
   // Address channel checks
@@ -206,8 +195,6 @@ module rse_tb_axi_slave (
             report($sformatf("leaf burst at %h comes before the burst below it", araddr));
         end
 
-        leaf_bursts++;
-        window_bursts++;
         if (offset == 0) begin
           leaf_page_starts++;
           window_page_starts++;
@@ -245,7 +232,7 @@ module rse_tb_axi_slave (
       data = '0;
       resp = 2'b11;
     end else begin
-      data = word(index);
+      data = burst.second ? image_b[index] : image_a[index];
       resp = error_word[index] ? 2'b10 : 2'b00;
     end
 
@@ -274,6 +261,9 @@ module rse_tb_axi_slave (
   endtask
 
   // Address and data channels
+  always @(posedge clk)
+    cycle++;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_0.delete();
@@ -290,8 +280,6 @@ module rse_tb_axi_slave (
       previous_arready = 1'b0;
       clear_counts();
     end else begin
-      cycle++;
-
       // AR payload stable while waiting
       if (previous_arvalid && !previous_arready) begin
         if (!arvalid)
@@ -320,6 +308,10 @@ module rse_tb_axi_slave (
         burst.len = arlen;
         burst.due = 64'(cycle) + 64'(latency);
         burst.fetch = '0;
+
+        // A read is served from the image of the cycle it was accepted, as a memory that reads at the
+        // request and returns the data after the latency.
+        burst.second = use_b;
         if (arid == 2'd1 && torn_page >= 0 && longint'(araddr[43:12]) == longint'(torn_page)) begin
           if (arlen == 8'd5) begin
             burst.fetch = 16'(torn_fetches);

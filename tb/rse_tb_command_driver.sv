@@ -13,9 +13,6 @@ module rse_tb_command_driver (
   int gap_pct = 0;
 
   int accepted = 0;
-  longint accept_cycle [int];
-  longint last_accept_cycle = 0;
-  longint cycle = 0;
 
   function automatic void push(logic [511:0] data);
     queue.push_back(data);
@@ -32,11 +29,8 @@ module rse_tb_command_driver (
       cmd_valid <= 1'b0;
       cmd_data <= '0;
     end else begin
-      cycle++;
       if (cmd_valid && cmd_ready) begin
         accepted++;
-        accept_cycle[int'(cmd_data[447:432])] = cycle;
-        last_accept_cycle = cycle;
         void'(queue.pop_front());
       end
       if (cmd_valid && !cmd_ready) begin

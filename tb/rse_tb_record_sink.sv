@@ -22,7 +22,6 @@ module rse_tb_record_sink (
   int length_a [0:SCANS_MAX-1];
   int first_b [0:SCANS_MAX-1];
   int length_b [0:SCANS_MAX-1];
-  int scans = 0;
 
   // Scans that may send beats, by tag
   int pending_scan [int];
@@ -34,8 +33,6 @@ module rse_tb_record_sink (
 
   // Finished scans, by tag
   int done_tid [int];
-  int done_sets [int];
-  longint done_cycle [int];
 
   // Open packet on each rec_tid
   bit open_packet [0:3];
@@ -68,7 +65,7 @@ module rse_tb_record_sink (
   function automatic void report(string text);
     errors++;
     if (errors <= 20)
-      $display("ERROR record t=%0t cycle %0d: %s", $time, cycle, text);
+      $display("ERROR record t=%0.3f ns cycle %0d: %s", $realtime, cycle, text);
   endfunction
 
   // Expected beats
@@ -100,7 +97,6 @@ module rse_tb_record_sink (
   task automatic load(string folder, int scan_count, int lines_a, int lines_b);
     string path;
     int found;
-    scans = scan_count;
     if (scan_count > SCANS_MAX || lines_a > LINES_MAX || lines_b > LINES_MAX)
       report($sformatf("%s is larger than the bench holds", folder));
     path = {folder, "/expect.hex"};
@@ -122,8 +118,6 @@ module rse_tb_record_sink (
     pending_lane.delete();
     pending_failed.delete();
     done_tid.delete();
-    done_sets.delete();
-    done_cycle.delete();
   endtask
 
   // Expected line of a scan with its tag replaced
@@ -151,11 +145,8 @@ module rse_tb_record_sink (
     pending_tid[tag] = -1;
     pending_lane[tag] = -1;
     pending_failed[tag] = 1'b0;
-    if (done_tid.exists(tag)) begin
+    if (done_tid.exists(tag))
       done_tid.delete(tag);
-      done_sets.delete(tag);
-      done_cycle.delete(tag);
-    end
   endfunction
 
   function automatic void require_lane(int tag, int lane);
@@ -285,8 +276,6 @@ module rse_tb_record_sink (
           scans_checked++;
       end
       done_tid[tag] = tid;
-      done_sets[tag] = pending_sets[tag];
-      done_cycle[tag] = cycle;
       pending_scan.delete(tag);
       pending_sets.delete(tag);
       pending_position.delete(tag);
@@ -295,6 +284,9 @@ module rse_tb_record_sink (
       pending_failed.delete(tag);
     end
   endfunction
+
+  always @(posedge clk)
+    cycle++;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -308,8 +300,6 @@ module rse_tb_record_sink (
       clear_counts();
       drop_pending();
     end else begin
-      cycle++;
-
       // Payload held while the sink stalls
       if (previous_valid && !previous_ready) begin
         if (!rec_tvalid)

@@ -45,7 +45,7 @@ module rse_tb_register_host (
   function automatic void report(string text);
     errors++;
     if (errors <= 20)
-      $display("ERROR register t=%0t reg cycle %0d: %s", $time, cycle, text);
+      $display("ERROR register t=%0.3f ns reg cycle %0d: %s", $realtime, cycle, text);
   endfunction
 
   always @(negedge core_rst_n)
