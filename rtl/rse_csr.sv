@@ -47,7 +47,6 @@ module rse_csr #(
   localparam logic [7:0] ADDR_LEAF_PAGES   = 8'h44;
 
   // Register port side
-
   typedef enum logic [2:0] {
     PORT_IDLE,
     PORT_LAUNCH,
@@ -112,6 +111,7 @@ module rse_csr #(
           end
         end
 
+        // PORT_RELEASE
         default: begin
           if (!done_seen) begin
             csr_ack    <= 1'b0;
@@ -132,7 +132,6 @@ module rse_csr #(
   end
 
   // Core side
-
   logic request_seen;
   logic serve;
 

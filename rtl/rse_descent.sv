@@ -79,7 +79,7 @@ module rse_descent (
   logic        stale;
   logic        header_pending;
   logic [63:0] header;
-  logic        resp_bad;
+  logic        bad_response;
   logic [15:0] reread_version;
 
   // Cache interface
@@ -87,8 +87,8 @@ module rse_descent (
   logic [7:0]        sep_read_addr;
   logic              ptr_read;
   logic [7:0]        ptr_read_addr;
-  logic [3:0][127:0] sep_rdata;
-  logic [1:0][127:0] ptr_rdata;
+  logic [511:0]      sep_rdata;
+  logic [255:0]      ptr_rdata;
   logic              slot_valid;
   logic              clear_slot;
   logic              set_slot;
@@ -97,7 +97,6 @@ module rse_descent (
   logic [63:0]       beat_header;
   logic              beat_error;
   logic              beat_last;
-  logic              cache_active;
   logic              node_r_error;
 
   assign node_r_error = node_r_resp == 2'b10 || node_r_resp == 2'b11;
@@ -124,8 +123,7 @@ module rse_descent (
     .beat_valid    (beat_valid),
     .beat_header   (beat_header),
     .beat_error    (beat_error),
-    .beat_last     (beat_last),
-    .active        (cache_active)
+    .beat_last     (beat_last)
   );
 
   function automatic logic [6:0] slot_of(input logic [13:0] page_low);
@@ -143,11 +141,7 @@ module rse_descent (
   // Row slots
   logic [7:0][63:0] row_slot;
 
-  always_comb begin
-    for (int t = 0; t < 8; t++) begin
-      row_slot[t] = sep_rdata[t/2][64*(t%2) +: 64];
-    end
-  end
+  assign row_slot = sep_rdata;
 
   // Row 0 in LOOK1: header and separators 0 to 6
   logic [31:0] header_page;
@@ -209,7 +203,7 @@ module rse_descent (
   logic [31:0] child_page;
   logic [31:0] row_pointer;
 
-  assign row_pointer = ptr_rdata[child[2]][32*child[1:0] +: 32];
+  assign row_pointer = ptr_rdata[32*child +: 32];
   assign child_page  = use_saved ? saved_pointer : row_pointer;
 
   // Fetch checks
@@ -220,15 +214,15 @@ module rse_descent (
   assign format_bad   = header[39:32] == 8'd0 || header[39:32] > 8'd15 || header[47:40] > 8'd15;
 
   // Step decisions
-  logic accept;
-  logic pointer_step;
-  logic leaf_reached;
-  logic [31:0] root;
-  logic [3:0]  root_depth;
+  logic        accept;
+  logic        pointer_step;
+  logic        leaf_reached;
+  logic [31:0] start_page;
+  logic [3:0]  start_level;
 
   assign accept       = req_valid && req_ready;
-  assign root         = root_page[req_tree];
-  assign root_depth   = root_level[req_tree];
+  assign start_page   = root_page[req_tree];
+  assign start_level  = root_level[req_tree];
   assign pointer_step = (state == LOOK2 && hit && row0_decides) || state == LOOK3;
   assign leaf_reached = level == 4'd1;
 
@@ -245,10 +239,10 @@ module rse_descent (
 
     case (state)
       IDLE: begin
-        if (accept && root_depth != 4'd0) begin
+        if (accept && start_level != 4'd0) begin
           state_next    = LOOK0;
           sep_read      = 1'b1;
-          sep_read_addr = {slot_of(root[13:0]), 1'b0};
+          sep_read_addr = {slot_of(start_page[13:0]), 1'b0};
         end
       end
 
@@ -301,12 +295,16 @@ module rse_descent (
       end
 
       DECIDE: begin
-        if (resp_bad) begin
+        if (bad_response) begin
           state_next = IDLE;
         end else if (header[31:0] != page || format_bad || header[39:32] != {4'd0, level}) begin
           state_next = IDLE;
         end else if (!version_good) begin
-          state_next = fetches == FETCH_LIMIT ? IDLE : FETCH;
+          if (fetches == FETCH_LIMIT) begin
+            state_next = IDLE;
+          end else begin
+            state_next = FETCH;
+          end
         end else begin
           state_next    = LOOK0;
           sep_read      = 1'b1;
@@ -343,7 +341,7 @@ module rse_descent (
     end else begin
       state         <= state_next;
       req_ready     <= state_next == IDLE;
-      resp_valid    <= (accept && root_depth == 4'd0) || (pointer_step && leaf_reached) || (state == DECIDE && state_next == IDLE);
+      resp_valid    <= (accept && start_level == 4'd0) || (pointer_step && leaf_reached) || (state == DECIDE && state_next == IDLE);
       node_ar_valid <= state_next == FETCH || state_next == REREAD;
       ev_node_fetch <= (state == FETCH || state == REREAD) && node_ar_ready;
     end
@@ -351,15 +349,15 @@ module rse_descent (
 
   // Response
   always_ff @(posedge clk) begin
-    if (accept && root_depth == 4'd0) begin
-      resp_leaf  <= root;
+    if (accept && start_level == 4'd0) begin
+      resp_leaf  <= start_page;
       resp_error <= 8'h00;
     end else if (pointer_step && leaf_reached) begin
       resp_leaf  <= child_page;
       resp_error <= 8'h00;
     end else if (state == DECIDE && state_next == IDLE) begin
       resp_leaf <= 32'd0;
-      if (resp_bad) begin
+      if (bad_response) begin
         resp_error <= NODE_RESP;
       end else if (header[31:0] != page) begin
         resp_error <= NODE_PAGE;
@@ -388,9 +386,9 @@ module rse_descent (
   always_ff @(posedge clk) begin
     if (state == IDLE && accept) begin
       prefix <= req_prefix;
-      page   <= root;
-      level  <= root_depth;
-      slot   <= slot_of(root[13:0]);
+      page   <= start_page;
+      level  <= start_level;
+      slot   <= slot_of(start_page[13:0]);
     end else if (pointer_step && !leaf_reached) begin
       page  <= child_page;
       level <= level - 4'd1;
@@ -409,7 +407,7 @@ module rse_descent (
     end else if (state == LOOK2) begin
       child         <= row1_found ? row1_first[2:0] : count[2:0];
       use_saved     <= row1_found && row1_first == 4'd7;
-      saved_pointer <= ptr_rdata[1][127:96];
+      saved_pointer <= ptr_rdata[255:224];
     end
   end
 
@@ -443,10 +441,10 @@ module rse_descent (
   always_ff @(posedge clk) begin
     if (install_start) begin
       header_pending <= 1'b1;
-      resp_bad       <= 1'b0;
+      bad_response   <= 1'b0;
     end else if (beat_valid) begin
       header_pending <= 1'b0;
-      resp_bad       <= resp_bad || beat_error;
+      bad_response   <= bad_response || beat_error;
     end
   end
 
@@ -460,7 +458,7 @@ module rse_descent (
   end
 
   // Clock request
-  assign clk_req = state != IDLE || !req_ready || req_valid || resp_valid || ev_node_fetch || cache_invalidate || cache_active;
+  assign clk_req = state != IDLE || !req_ready || req_valid || resp_valid || ev_node_fetch || cache_invalidate;
 
   // Cycles per cached level
   logic [2:0] level_cycles;
@@ -473,10 +471,18 @@ module rse_descent (
     end
   end
 
+  // Assertions wait for a reset, because the registers start at random
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && (state == LOOK1 || state == LOOK2 || state == LOOK3)) begin
-      assert (level_cycles < 3'd4)
-        else $error("cached level over four cycles");
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen && (state == LOOK1 || state == LOOK2 || state == LOOK3)) begin
+      assert (level_cycles < 3'd4);
     end
   end
 

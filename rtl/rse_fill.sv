@@ -78,18 +78,20 @@ module rse_fill #(
 
   logic [LANES-1:0][3:0] since_burst;
   logic [LANES-1:0]      eligible;
-  logic [1:0]            rr_base;
-  logic [1:0]            rr_next;
+  logic [1:0]            turn;
+  logic [1:0]            turn_next;
   logic [LANES-1:0]      grant;
   logic                  grant_any;
   logic                  room;
 
-  logic [7:0] out_count;
-  logic [6:0] out_head;
-  logic [6:0] out_tail;
-  logic [1:0] out_lane [OUTSTANDING];
-  logic       out_push;
-  logic       out_pop;
+  logic [7:0] burst_count;
+  logic [6:0] burst_head;
+  logic [6:0] burst_tail;
+  logic [6:0] burst_head_n;
+  logic [1:0] head_lane;
+  logic [1:0] burst_lane [OUTSTANDING];
+  logic       burst_push;
+  logic       burst_pop;
 
   assign lane_transfer = fill_valid & fill_ready;
   assign node_transfer = node_ar_valid & node_ar_ready;
@@ -132,16 +134,30 @@ module rse_fill #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_id  <= '0;
+      ar_len <= '0;
+    end else begin
+      if (ar_pop) begin
+        ar_id[0]  <= ar_id[1];
+        ar_len[0] <= ar_len[1];
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (ar_push && 2'(i) == ar_kept) begin
+          ar_id[i]  <= ar_id_in;
+          ar_len[i] <= ar_len_in;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (ar_pop) begin
-      ar_id[0]   <= ar_id[1];
       ar_addr[0] <= ar_addr[1];
-      ar_len[0]  <= ar_len[1];
     end
     for (int i = 0; i < 2; i++) begin
       if (ar_push && 2'(i) == ar_kept) begin
-        ar_id[i]   <= ar_id_in;
         ar_addr[i] <= ar_addr_in;
-        ar_len[i]  <= ar_len_in;
       end
     end
   end
@@ -165,14 +181,14 @@ module rse_fill #(
   always_comb begin
     grant     = '0;
     grant_any = 1'b0;
-    rr_next   = rr_base;
+    turn_next = turn;
     for (int step = 0; step < LANES; step++) begin
       int lane;
-      lane = (int'(rr_base) + step) % LANES;
+      lane = (int'(turn) + step) % LANES;
       if (!grant_any && eligible[lane]) begin
         grant[lane] = 1'b1;
         grant_any   = 1'b1;
-        rr_next     = 2'((lane + 1) % LANES);
+        turn_next   = 2'((lane + 1) % LANES);
       end
     end
   end
@@ -181,17 +197,17 @@ module rse_fill #(
     if (!rst_n) begin
       fill_ready    <= '0;
       node_ar_ready <= 1'b0;
-      rr_base  <= '0;
-      since_burst   <= '{default: 4'd15};
+      turn          <= '0;
+      since_burst   <= {LANES{4'd15}};
     end else begin
       // Node reads come first: the descent waits on them
       node_ar_ready <= 1'b0;
       fill_ready    <= '0;
       if (room && node_ar_valid && !node_ar_ready) begin
         node_ar_ready <= 1'b1;
-      end else if (room && grant_any && ({1'b0, out_count} + (|fill_ready ? 9'd1 : 9'd0) < 9'(OUTSTANDING))) begin
-        fill_ready   <= grant;
-        rr_base <= rr_next;
+      end else if (room && grant_any && ({1'b0, burst_count} + (|fill_ready ? 9'd1 : 9'd0) < 9'(OUTSTANDING))) begin
+        fill_ready <= grant;
+        turn       <= turn_next;
       end
       for (int i = 0; i < LANES; i++) begin
         if (lane_transfer[i]) begin
@@ -204,28 +220,36 @@ module rse_fill #(
   end
 
   // Lane of every open leaf burst, in issue order
-  assign out_push = |lane_transfer;
+  assign burst_push = |lane_transfer;
 
   always_ff @(posedge clk) begin
-    if (out_push) begin
-      out_lane[out_tail] <= lane_pick;
+    if (burst_push) begin
+      burst_lane[burst_tail] <= lane_pick;
     end
   end
 
+  // The lane of the oldest open burst is kept in a register, so that the
+  // 128-entry lookup sits off the read data path
+  assign burst_head_n = burst_head + (burst_pop ? 7'd1 : 7'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_count    <= '0;
-      out_head     <= '0;
-      out_tail     <= '0;
+      burst_count  <= '0;
+      burst_head   <= '0;
+      burst_tail   <= '0;
+      head_lane    <= '0;
       ev_leaf_page <= 1'b0;
     end else begin
-      out_count    <= out_count + (out_push ? 8'd1 : 8'd0) - (out_pop ? 8'd1 : 8'd0);
-      ev_leaf_page <= out_push & (fill_burst[lane_pick] == 6'd0);
-      if (out_push) begin
-        out_tail <= out_tail + 7'd1;
+      burst_count  <= burst_count + (burst_push ? 8'd1 : 8'd0) - (burst_pop ? 8'd1 : 8'd0);
+      burst_head   <= burst_head_n;
+      ev_leaf_page <= burst_push & (fill_burst[lane_pick] == 6'd0);
+      if (burst_push) begin
+        burst_tail <= burst_tail + 7'd1;
       end
-      if (out_pop) begin
-        out_head <= out_head + 7'd1;
+      if (burst_push && burst_tail == burst_head_n) begin
+        head_lane <= lane_pick;
+      end else begin
+        head_lane <= burst_lane[burst_head_n];
       end
     end
   end
@@ -234,43 +258,43 @@ module rse_fill #(
   // Read data
   // ------------------------------------------------------------------
 
-  logic [1:0][255:0] r_data;
-  logic [1:0][1:0]   r_id;
-  logic [1:0][1:0]   r_resp;
-  logic [1:0]        r_last;
-  logic [1:0]        r_count;
-  logic              r_push;
-  logic              r_pop;
-  logic [1:0]        r_kept;
-  logic [1:0]        r_count_n;
+  logic [1:0][255:0] in_data;
+  logic [1:0][1:0]   in_id;
+  logic [1:0][1:0]   in_resp;
+  logic [1:0]        in_last;
+  logic [1:0]        in_count;
+  logic              in_push;
+  logic              in_pop;
+  logic [1:0]        in_kept;
+  logic [1:0]        in_count_n;
 
-  assign r_push    = axi_rvalid & axi_rready;
-  assign r_kept    = r_count - (r_pop ? 2'd1 : 2'd0);
-  assign r_count_n = r_kept + (r_push ? 2'd1 : 2'd0);
+  assign in_push    = axi_rvalid & axi_rready;
+  assign in_kept    = in_count - (in_pop ? 2'd1 : 2'd0);
+  assign in_count_n = in_kept + (in_push ? 2'd1 : 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r_count    <= '0;
+      in_count   <= '0;
       axi_rready <= 1'b0;
     end else begin
-      r_count    <= r_count_n;
-      axi_rready <= r_count_n != 2'd2;
+      in_count   <= in_count_n;
+      axi_rready <= in_count_n != 2'd2;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (r_pop) begin
-      r_data[0] <= r_data[1];
-      r_id[0]   <= r_id[1];
-      r_resp[0] <= r_resp[1];
-      r_last[0] <= r_last[1];
+    if (in_pop) begin
+      in_data[0] <= in_data[1];
+      in_id[0]   <= in_id[1];
+      in_resp[0] <= in_resp[1];
+      in_last[0] <= in_last[1];
     end
     for (int i = 0; i < 2; i++) begin
-      if (r_push && 2'(i) == r_kept) begin
-        r_data[i] <= axi_rdata;
-        r_id[i]   <= axi_rid;
-        r_resp[i] <= axi_rresp;
-        r_last[i] <= axi_rlast;
+      if (in_push && 2'(i) == in_kept) begin
+        in_data[i] <= axi_rdata;
+        in_id[i]   <= axi_rid;
+        in_resp[i] <= axi_rresp;
+        in_last[i] <= axi_rlast;
       end
     end
   end
@@ -280,15 +304,13 @@ module rse_fill #(
   logic [LANES-1:0][1:0] stage_words;
   logic                  head_node;
   logic                  head_leaf;
-  logic [1:0]            head_lane;
   logic                  head_fits;
   logic                  send_leaf;
   logic                  second_beat;
   logic [1:0]            node_open;
 
-  assign head_node = (r_count != 2'd0) & (r_id[0] == 2'd1);
-  assign head_leaf = (r_count != 2'd0) & (r_id[0] == 2'd0);
-  assign head_lane = out_lane[out_head];
+  assign head_node = (in_count != 2'd0) & (in_id[0] == 2'd1);
+  assign head_leaf = (in_count != 2'd0) & (in_id[0] == 2'd0);
 
   always_comb begin
     head_fits = 1'b0;
@@ -300,9 +322,9 @@ module rse_fill #(
   end
 
   // A beat with an ID that was never issued is taken and dropped
-  assign send_leaf = head_leaf & head_fits & (out_count != 8'd0);
-  assign r_pop     = head_node | send_leaf | ((r_count != 2'd0) & ~head_node & ~head_leaf);
-  assign out_pop   = send_leaf & second_beat;
+  assign send_leaf = head_leaf & head_fits & (burst_count != 8'd0);
+  assign in_pop    = head_node | send_leaf | ((in_count != 2'd0) & ~head_node & ~head_leaf);
+  assign burst_pop = send_leaf & second_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -325,16 +347,25 @@ module rse_fill #(
           stage_words[i] <= stage_words[i] - 2'd1;
         end
       end
-      node_open <= node_open + (node_transfer ? 2'd1 : 2'd0) - ((head_node && r_last[0]) ? 2'd1 : 2'd0);
+      node_open <= node_open + (node_transfer ? 2'd1 : 2'd0) - ((head_node && in_last[0]) ? 2'd1 : 2'd0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_node || send_leaf) begin
-      beat_data   <= r_data[0];
-      node_r_resp <= r_resp[0];
-      node_r_last <= r_last[0];
-      beat_error  <= r_resp[0][1];
+      beat_data <= in_data[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      node_r_resp <= '0;
+      node_r_last <= 1'b0;
+      beat_error  <= 1'b0;
+    end else if (head_node || send_leaf) begin
+      node_r_resp <= in_resp[0];
+      node_r_last <= in_last[0];
+      beat_error  <= in_resp[0][1];
     end
   end
 
@@ -342,17 +373,29 @@ module rse_fill #(
 
   // The gate stays open while any read is open or any beat is on its way
   assign clk_req = (|fill_valid) | (|fill_ready) | node_ar_valid | node_ar_ready
-                 | (ar_count != 2'd0) | (out_count != 8'd0) | (node_open != 2'd0)
-                 | (r_count != 2'd0) | (|beat_valid) | node_r_valid | ev_leaf_page
+                 | (ar_count != 2'd0) | (burst_count != 8'd0) | (node_open != 2'd0)
+                 | (in_count != 2'd0) | (|beat_valid) | node_r_valid | ev_leaf_page
                  | (|stage_words);
 
+  // Assertions wait for a reset, because the registers start at random
+  // Only the checks read this flag, so the initial value never reaches a gate.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(ar_push && ar_kept == 2'd2));
       assert (!(node_transfer && (|lane_transfer)));
       assert ((lane_transfer & (lane_transfer - 1'b1)) == '0);
-      assert (!(out_push && out_count == 8'(OUTSTANDING)));
-      assert (!(r_push && r_kept == 2'd2));
+      assert (!(burst_push && burst_count == 8'(OUTSTANDING)));
+      assert (!(in_push && in_kept == 2'd2));
     end
   end
 

@@ -1,7 +1,8 @@
 // Decode lane. It runs one scan at a time, from its first leaf to its status
 // beat. Leaf beats from the fill unit land in a 4 KiB ring (u_buf), and the
-// lane decodes one 16-byte word per cycle, taken from the write path when it
-// has caught up and read back from the macro when it is behind. Entries are
+// lane decodes one 16-byte word per cycle. The newest words are also kept in
+// flops, so a lane a few words behind decodes from there while writes go on,
+// and only a longer lag is read back from the macro between writes. Entries are
 // assembled from the word stream, their keys rebuilt and checked in a short
 // pipeline, and records wait in a four-entry queue for the merge.
 module rse_lane (
@@ -18,16 +19,24 @@ module rse_lane (
   input  logic [7:0]   ctx_error,
   output logic         idle,
 
+  // Burst requests. A 64-byte burst at offset 64 x fill_burst of fill_page
+  // is issued on every edge where fill_valid and fill_ready are both high.
+  // The lane asks only while its ring has room for the burst.
   output logic         fill_valid,
   input  logic         fill_ready,
   output logic [31:0]  fill_page,
   output logic [5:0]   fill_burst,
   output logic         fill_behind,
 
+  // Leaf beats, in the order the lane's bursts were issued. There is no
+  // ready: the fill unit sends a beat only when the write staging can take it.
   input  logic         beat_valid,
   input  logic [255:0] beat_data,
   input  logic         beat_error,
 
+  // Record and status beats, ready to go on the port. A beat moves on every
+  // edge where rec_valid and rec_ready are both high. rec_many tells the
+  // merge that a second beat follows, so it may keep rec_ready high.
   output logic         rec_valid,
   input  logic         rec_ready,
   output logic         rec_many,
@@ -43,6 +52,16 @@ module rse_lane (
   localparam logic [7:0] ENTRY_FORMAT  = 8'h14;
   localparam logic [7:0] SIBLING_ORDER = 8'h15;
 
+  // The staging keeps the last 8 words that arrived. At three lanes a lane
+  // gets about 2/3 of a word per cycle, so a stall of k cycles puts it about
+  // 2k/3 words behind, and the lag then drains at 1/3 word per cycle. In
+  // streaming the longest stalls are a queue reservation of up to 4 cycles
+  // and the 3-cycle refill after a page change, about 5 words together, and
+  // a beat that lands in the same cycle adds 2.
+  localparam int STAGE_WORDS = 8;
+  localparam int STAGE_BEATS = STAGE_WORDS / 2;
+  localparam int STAGE_BITS  = $clog2(STAGE_WORDS);
+
   // A lane counts as behind, and is throttled by the fill unit, only once a
   // quarter of the ring is written and not yet decoded. A lane whose record
   // queue is full also falls behind, and throttling it at the first word would
@@ -56,6 +75,26 @@ module rse_lane (
     S_DRAIN
   } state_t;
 
+  // Greater and equal from one tree, so that a key and its operand are
+  // compared once for both
+  function automatic logic [1:0] compare_key(input logic [191:0] key, input logic [191:0] other);
+    logic [191:0] greater;
+    logic [191:0] equal;
+    greater = key & ~other;
+    equal   = ~(key ^ other);
+    for (int span = 1; span < 192; span = span * 2) begin
+      for (int i = 0; i + span < 192; i = i + 2 * span) begin
+        greater[i] = greater[i + span] | (equal[i + span] & greater[i]);
+        equal[i]   = equal[i + span] & equal[i];
+      end
+    end
+    return {greater[0], equal[0]};
+  endfunction
+
+  function automatic logic is_greater(input logic [191:0] key, input logic [191:0] other);
+    return compare_key(key, other) == 2'b10;
+  endfunction
+
   // Scan context
   state_t       state;
   logic [191:0] start_key;
@@ -67,7 +106,8 @@ module rse_lane (
   logic [31:0]  expected_page;
   logic         first_leaf;
 
-  // Ring pointers, one bit wider than the ring so that full and empty differ
+  // Ring pointers. They are two bits wider than the ring address, so that
+  // the distance between any two of them keeps its sign.
   logic [9:0]   alloc_ptr;
   logic [9:0]   arrive_ptr;
   logic [9:0]   drop_end;
@@ -77,22 +117,21 @@ module rse_lane (
 
   // Page streams: the decode page and at most one page after it
   logic         stream_active;
-  logic         stream_next;
   logic         next_valid;
   logic         next_started;
   logic [31:0]  next_page;
 
   // First beat with an error response, per page
-  logic         decode_err_valid;
-  logic [6:0]   decode_err_beat;
-  logic         next_err_valid;
-  logic [6:0]   next_err_beat;
+  logic         decode_error_valid;
+  logic [6:0]   decode_error_beat;
+  logic         next_error_valid;
+  logic [6:0]   next_error_beat;
 
-  // Write staging
-  logic [2:0][127:0] stage_data;
-  logic [2:0][9:0]   stage_addr;
-  logic [2:0]        stage_write;
-  logic [1:0]        stage_count;
+  // Write staging, indexed by ring address
+  logic [STAGE_BEATS-1:0][255:0] stage_data;
+  logic [STAGE_BEATS-1:0]        stage_keep;
+  logic [9:0]                    write_ptr;
+  logic [9:0]                    stage_count;
 
   // Macro reads in flight
   logic         read_valid;
@@ -101,28 +140,31 @@ module rse_lane (
   logic [127:0] ram_rdata;
 
   // Word stage
-  logic [127:0] prev_word;
-  logic [12:0]  asm_start;
+  logic [127:0] previous_word;
+  logic [12:0]  build_start;
   logic [12:0]  next_start;
-  logic         asm_active;
-  logic         asm_header;
-  logic         asm_first;
-  logic         asm_last;
-  logic         asm_err_first;
-  logic         asm_err_second;
-  logic         hdr_done;
+  logic         build_active;
+  logic         build_header;
+  logic         build_first;
+  logic         build_last;
+  logic         build_error_first;
+  logic         build_error_second;
+  logic         header_done;
   logic         entries_done;
   logic         bad_pending;
-  logic         bad_err;
+  logic         bad_error;
 
   // Leaf header
   logic         page_ok;
   logic         level_ok;
   logic         has_sibling;
   logic [15:0]  entry_count;
+  logic         count_zero;
   logic         used_ok;
   logic         used_zero;
-  logic [12:0]  limit;
+  logic [12:0]  used_bytes;
+  logic [12:0]  room;
+  logic [47:0]  split_version;
   logic         split_ok;
   logic [31:0]  sibling_page;
 
@@ -132,20 +174,33 @@ module rse_lane (
   logic              x1_bad;
   logic              x1_first;
   logic              x1_last;
-  logic              x1_err_first;
-  logic              x1_err_second;
-  logic              x1_err_any;
+  logic              x1_error_first;
+  logic              x1_error_second;
+  logic              x1_error_any;
   logic [5:0]        x1_length;
   logic [2:0][127:0] x1_slot;
+
+  logic         x2_valid;
+  logic         x2_header;
+  logic         x2_bad;
+  logic         x2_format;
+  logic         x2_last;
+  logic         x2_error_first;
+  logic         x2_error_second;
+  logic         x2_error_any;
+  logic         x2_visible;
+  logic [4:0]   x2_shared;
+  logic [191:0] x2_suffix;
+  logic [47:0]  x2_locator;
 
   logic         x3_valid;
   logic         x3_header;
   logic         x3_bad;
   logic         x3_format;
   logic         x3_last;
-  logic         x3_err_first;
-  logic         x3_err_second;
-  logic         x3_err_any;
+  logic         x3_error_first;
+  logic         x3_error_second;
+  logic         x3_error_any;
   logic         x3_visible;
   logic [191:0] x3_key;
   logic [47:0]  x3_locator;
@@ -156,14 +211,21 @@ module rse_lane (
   logic         x3_gt_high;
   logic [191:0] high_key;
 
-  // Page decisions
-  logic [7:0]   parsed;
+  // Page decisions. The sibling flag and split check are copied when the
+  // header is decided, because the word stage may already be reading the
+  // next page's header while this page's last entries are decided.
+  logic [15:0]  entries_left;
   logic         follow;
+  logic         page_sibling;
+  logic         page_split_ok;
+  logic         header_decided;
+  logic         left_early;
 
   // Record queue
   logic [3:0][239:0] queue_data;
   logic [3:0]        queue_status;
   logic [3:0]        queue_error;
+  logic [3:0]        queue_full;
   logic [2:0]        queue_count;
 
   // ------------------------------------------------------------------
@@ -178,15 +240,13 @@ module rse_lane (
   logic [7:0] decide_code;
   logic       entry_ignore;
   logic       entry_stop;
-  logic [7:0] parsed_next;
   logic       pop;
   logic       queue_room;
   logic       stall;
   logic       act;
   logic       flush;
 
-  assign parsed_next  = parsed + 8'd1;
-  assign entry_ignore = has_sibling & split_ok & x3_ge_high;
+  assign entry_ignore = page_sibling & page_split_ok & x3_ge_high;
   assign entry_stop   = ~entry_ignore & x3_gt_end;
 
   always_comb begin
@@ -199,7 +259,7 @@ module rse_lane (
 
     if (x3_header) begin
       // Header checks, then rule 2 and the early request of rule 4
-      if (x3_err_any) begin
+      if (x3_error_any) begin
         decide_code = LEAF_RESP;
       end else if (!page_ok) begin
         decide_code = LEAF_PAGE;
@@ -213,14 +273,14 @@ module rse_lane (
 
       if (decide_code != 8'h00) begin
         decide_end = 1'b1;
-      end else if (has_sibling && !x3_gt_start) begin
+      end else if (has_sibling && split_ok && !x3_gt_start) begin
         decide_request = 1'b1;
         decide_leave   = 1'b1;
       end else begin
         decide_follow  = has_sibling & ~x3_gt_end;
         decide_request = decide_follow;
         if (used_zero) begin
-          if (entry_count != 16'd0) begin
+          if (!count_zero) begin
             decide_code = LEAF_FORMAT;
             decide_end  = 1'b1;
           end else if (decide_follow) begin
@@ -232,15 +292,15 @@ module rse_lane (
       end
     end else begin
       // Entry checks in the order the bytes are read, then rule 3
-      if (x3_err_first) begin
+      if (x3_error_first) begin
         decide_code = LEAF_RESP;
       end else if (x3_bad) begin
         decide_code = ENTRY_FORMAT;
-      end else if (x3_err_second) begin
+      end else if (x3_error_second) begin
         decide_code = LEAF_RESP;
       end else if (x3_format) begin
         decide_code = ENTRY_FORMAT;
-      end else if (x3_err_any) begin
+      end else if (x3_error_any) begin
         decide_code = LEAF_RESP;
       end
 
@@ -251,11 +311,11 @@ module rse_lane (
       end else begin
         decide_push = ~entry_ignore & x3_ge_start & x3_visible;
         if (x3_last) begin
-          if (parsed_next != entry_count[7:0] || entry_count[15:8] != 8'd0) begin
+          if (entries_left != 16'd1) begin
             decide_code = LEAF_FORMAT;
             decide_end  = 1'b1;
           end else if (follow) begin
-            decide_leave = 1'b1;
+            decide_leave = ~left_early;
           end else begin
             decide_end = 1'b1;
           end
@@ -272,8 +332,8 @@ module rse_lane (
   // Queue space is reserved before a word is decoded: every event already in
   // the pipeline may still push a record, and the word may complete one more.
   // The stages behind the word stage therefore never stop.
-  assign stall = ({1'b0, queue_count} - (pop ? 4'd1 : 4'd0)
-                  + (x1_valid ? 4'd1 : 4'd0) + (x3_valid ? 4'd1 : 4'd0)) > 4'd3;
+  assign stall = ({1'b0, queue_count} - (pop ? 4'd1 : 4'd0) + (x1_valid ? 4'd1 : 4'd0)
+                  + (x2_valid ? 4'd1 : 4'd0) + (x3_valid ? 4'd1 : 4'd0)) > 4'd3;
 
   // ------------------------------------------------------------------
   // Page streams and ring space
@@ -281,16 +341,15 @@ module rse_lane (
 
   logic       begin_scan;
   logic       request;
+  logic       early_leave;
   logic       leave;
   logic       end_scan;
   logic       transfer;
   logic [9:0] alloc_next;
   logic [9:0] consume_ptr;
   logic [9:0] held_words;
-  logic [31:0] request_page;
 
   logic        stream_active_n;
-  logic        stream_next_n;
   logic [31:0] stream_page_n;
   logic [5:0]  stream_burst_n;
   logic        next_valid_n;
@@ -300,19 +359,17 @@ module rse_lane (
   logic [9:0]  decode_base_n;
   logic [9:0]  drop_end_n;
 
-  assign begin_scan   = start & (state == S_IDLE) & (ctx_error == 8'h00);
-  assign request      = act & decide_request;
-  assign leave        = act & decide_leave;
-  assign end_scan     = act & decide_end;
-  assign request_page = sibling_page;
-  assign transfer     = fill_valid & fill_ready;
-  assign alloc_next   = alloc_ptr + (transfer ? 10'd4 : 10'd0);
-  assign consume_ptr  = read_valid ? read_addr : fetch_ptr;
-  assign held_words   = alloc_next - consume_ptr;
+  assign begin_scan  = start & (state == S_IDLE) & (ctx_error == 8'h00);
+  assign request     = act & decide_request;
+  assign leave       = (act & decide_leave) | (early_leave & ~end_scan);
+  assign end_scan    = act & decide_end;
+  assign transfer    = fill_valid & fill_ready;
+  assign alloc_next  = alloc_ptr + (transfer ? 10'd4 : 10'd0);
+  assign consume_ptr = read_valid ? read_addr : fetch_ptr;
+  assign held_words  = alloc_next - consume_ptr;
 
   always_comb begin
     stream_active_n = stream_active;
-    stream_next_n   = stream_next;
     stream_page_n   = fill_page;
     stream_burst_n  = fill_burst;
     next_valid_n    = next_valid;
@@ -331,7 +388,6 @@ module rse_lane (
 
     if (begin_scan) begin
       stream_active_n = 1'b1;
-      stream_next_n   = 1'b0;
       stream_page_n   = ctx_leaf;
       stream_burst_n  = 6'd0;
       decode_base_n   = alloc_ptr;
@@ -343,13 +399,11 @@ module rse_lane (
     end else if (leave) begin
       // Beats still owed to the page we leave are dropped as they arrive
       if (next_started) begin
-        stream_next_n = 1'b0;
         decode_base_n = next_base;
         drop_end_n    = next_base;
       end else begin
         stream_active_n = 1'b1;
-        stream_next_n   = 1'b0;
-        stream_page_n   = request ? request_page : next_page;
+        stream_page_n   = request ? sibling_page : next_page;
         stream_burst_n  = 6'd0;
         decode_base_n   = alloc_next;
         drop_end_n      = alloc_next;
@@ -359,11 +413,10 @@ module rse_lane (
     end else begin
       if (request) begin
         next_valid_n = 1'b1;
-        next_page_n  = request_page;
+        next_page_n  = sibling_page;
       end
       if (!stream_active_n && next_valid_n && !next_started) begin
         stream_active_n = 1'b1;
-        stream_next_n   = 1'b1;
         stream_page_n   = next_page_n;
         stream_burst_n  = 6'd0;
         next_started_n  = 1'b1;
@@ -379,7 +432,6 @@ module rse_lane (
       decode_base   <= '0;
       next_base     <= '0;
       stream_active <= 1'b0;
-      stream_next   <= 1'b0;
       fill_page     <= '0;
       fill_burst    <= '0;
       fill_valid    <= 1'b0;
@@ -392,7 +444,6 @@ module rse_lane (
       decode_base   <= decode_base_n;
       next_base     <= next_base_n;
       stream_active <= stream_active_n;
-      stream_next   <= stream_next_n;
       fill_page     <= stream_page_n;
       fill_burst    <= stream_burst_n;
       fill_valid    <= stream_active_n & (held_words <= 10'd252);
@@ -412,9 +463,9 @@ module rse_lane (
   logic       beat_drop;
   logic       beat_next;
   logic [6:0] beat_index;
-  logic       stage_pop;
-  logic       stage_write_now;
-  logic [1:0] stage_kept;
+  logic         stage_pop;
+  logic         stage_write_now;
+  logic [127:0] stage_word;
 
   assign drop_distance = drop_end - arrive_ptr;
   assign next_offset   = arrive_ptr - next_base;
@@ -423,86 +474,77 @@ module rse_lane (
   assign beat_next     = next_started & ~next_offset[9];
   assign beat_index    = beat_next ? next_offset[7:1] : decode_offset[7:1];
 
-  assign stage_pop       = stage_count != 2'd0;
-  assign stage_write_now = stage_pop & stage_write[0];
-  assign stage_kept      = stage_count - (stage_pop ? 2'd1 : 2'd0);
+  // Words wait at most 3 cycles for the macro, as the fill unit counts them
+  assign stage_count     = arrive_ptr - write_ptr;
+  assign stage_pop       = stage_count != 10'd0;
+  assign stage_word      = stage_data[write_ptr[STAGE_BITS-1:1]][{write_ptr[0], 7'd0} +: 128];
+  assign stage_write_now = stage_pop & stage_keep[write_ptr[STAGE_BITS-1:1]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arrive_ptr  <= '0;
-      stage_count <= '0;
+      arrive_ptr <= '0;
+      write_ptr  <= '0;
     end else begin
       if (beat_valid) begin
         arrive_ptr <= arrive_ptr + 10'd2;
       end
-      stage_count <= stage_kept + (beat_valid ? 2'd2 : 2'd0);
+      if (stage_pop) begin
+        write_ptr <= write_ptr + 10'd1;
+      end
     end
   end
 
-  // Shift register: the head is always entry 0
+  // Beats are word pairs, so arrive_ptr is always even
   always_ff @(posedge clk) begin
-    if (stage_pop) begin
-      stage_data[1:0]  <= stage_data[2:1];
-      stage_addr[1:0]  <= stage_addr[2:1];
-      stage_write[1:0] <= stage_write[2:1];
-    end
-    for (int i = 0; i < 3; i++) begin
-      if (beat_valid && 2'(i) == stage_kept) begin
-        stage_data[i]  <= beat_data[127:0];
-        stage_addr[i]  <= arrive_ptr;
-        stage_write[i] <= ~beat_drop;
-      end
-      if (beat_valid && 2'(i) == stage_kept + 2'd1) begin
-        stage_data[i]  <= beat_data[255:128];
-        stage_addr[i]  <= arrive_ptr + 10'd1;
-        stage_write[i] <= ~beat_drop;
-      end
+    if (beat_valid) begin
+      stage_data[arrive_ptr[STAGE_BITS-1:1]] <= beat_data;
+      stage_keep[arrive_ptr[STAGE_BITS-1:1]] <= ~beat_drop;
     end
   end
 
   // Error responses per page, moved along when the lane changes page
-  logic       decode_err_valid_n;
-  logic [6:0] decode_err_beat_n;
-  logic       next_err_valid_n;
-  logic [6:0] next_err_beat_n;
+  logic       decode_error_valid_n;
+  logic [6:0] decode_error_beat_n;
+  logic       next_error_valid_n;
+  logic [6:0] next_error_beat_n;
 
   always_comb begin
-    decode_err_valid_n = decode_err_valid;
-    decode_err_beat_n  = decode_err_beat;
-    next_err_valid_n   = next_err_valid;
-    next_err_beat_n    = next_err_beat;
+    decode_error_valid_n = decode_error_valid;
+    decode_error_beat_n  = decode_error_beat;
+    next_error_valid_n   = next_error_valid;
+    next_error_beat_n    = next_error_beat;
 
     if (beat_valid && beat_error && !beat_drop) begin
-      if (beat_next && !next_err_valid) begin
-        next_err_valid_n = 1'b1;
-        next_err_beat_n  = beat_index;
-      end else if (!beat_next && !decode_err_valid) begin
-        decode_err_valid_n = 1'b1;
-        decode_err_beat_n  = beat_index;
+      if (beat_next && !next_error_valid) begin
+        next_error_valid_n = 1'b1;
+        next_error_beat_n  = beat_index;
+      end else if (!beat_next && !decode_error_valid) begin
+        decode_error_valid_n = 1'b1;
+        decode_error_beat_n  = beat_index;
       end
     end
 
     if (begin_scan || end_scan) begin
-      decode_err_valid_n = 1'b0;
-      next_err_valid_n   = 1'b0;
+      decode_error_valid_n = 1'b0;
+      next_error_valid_n   = 1'b0;
     end else if (leave) begin
-      decode_err_valid_n = next_started & next_err_valid_n;
-      decode_err_beat_n  = next_err_beat_n;
-      next_err_valid_n   = 1'b0;
+      decode_error_valid_n = next_started & next_error_valid_n;
+      decode_error_beat_n  = next_error_beat_n;
+      next_error_valid_n   = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      decode_err_valid <= 1'b0;
-      decode_err_beat  <= '0;
-      next_err_valid   <= 1'b0;
-      next_err_beat    <= '0;
+      decode_error_valid <= 1'b0;
+      decode_error_beat  <= '0;
+      next_error_valid   <= 1'b0;
+      next_error_beat    <= '0;
     end else begin
-      decode_err_valid <= decode_err_valid_n;
-      decode_err_beat  <= decode_err_beat_n;
-      next_err_valid   <= next_err_valid_n;
-      next_err_beat    <= next_err_beat_n;
+      decode_error_valid <= decode_error_valid_n;
+      decode_error_beat  <= decode_error_beat_n;
+      next_error_valid   <= next_error_valid_n;
+      next_error_beat    <= next_error_beat_n;
     end
   end
 
@@ -510,65 +552,78 @@ module rse_lane (
   // Macro port and fetch
   // ------------------------------------------------------------------
 
-  logic [9:0] written_ptr;
-  logic [9:0] written_ahead;
-  logic [9:0] page_offset;
-  logic       fetch_ok;
-  logic       cut_now;
-  logic       read_now;
+  logic [9:0]   lag_words;
+  logic         in_stage;
+  logic         in_ring;
+  logic [127:0] stage_fetch;
+  logic [8:0]   fetch_index;
+  logic         fetch_ok;
+  logic         flop_now;
+  logic         read_now;
   logic       ram_ce;
   logic       ram_we;
   logic [7:0] ram_addr;
 
-  assign written_ptr   = stage_pop ? stage_addr[0] : arrive_ptr;
-  assign written_ahead = written_ptr - fetch_ptr;
-  assign page_offset   = fetch_ptr - decode_base;
-  assign fetch_ok      = (state == S_RUN) & ~stall & ~flush & (page_offset[9:8] == 2'b00);
+  assign lag_words   = arrive_ptr - fetch_ptr;
+  assign in_stage    = ~lag_words[9] & (lag_words != 10'd0) & (lag_words <= 10'(STAGE_WORDS));
+  assign in_ring     = ~lag_words[9] & (lag_words > 10'(STAGE_WORDS));
+  assign stage_fetch = stage_data[fetch_ptr[STAGE_BITS-1:1]][{fetch_ptr[0], 7'd0} +: 128];
+  assign fetch_ok    = (state == S_RUN) & ~stall & ~flush & ~fetch_index[8];
 
-  // A word being written is decoded in the same cycle when the lane has
-  // caught up (cut through), unless a read lands in that cycle. Otherwise the
-  // lane reads the ring in cycles without a write.
-  assign cut_now  = fetch_ok & stage_write_now & (stage_addr[0] == fetch_ptr) & ~read_valid;
-  assign read_now = fetch_ok & ~stage_write_now & (written_ahead != 10'd0) & ~written_ahead[9];
+  // A word still in the staging is decoded from the flops in any cycle, unless
+  // a macro read lands then. An older word is read from the ring in a cycle
+  // without a write.
+  assign flop_now = fetch_ok & in_stage & ~read_valid;
+  assign read_now = fetch_ok & in_ring & ~stage_write_now;
 
   // Writes have priority at the single port
   assign ram_ce   = stage_write_now | read_now;
   assign ram_we   = stage_write_now;
-  assign ram_addr = stage_write_now ? stage_addr[0][7:0] : fetch_ptr[7:0];
+  assign ram_addr = stage_write_now ? write_ptr[7:0] : fetch_ptr[7:0];
 
   rse_sram u_buf (
     .clk   (clk),
     .ce    (ram_ce),
     .we    (ram_we),
     .addr  (ram_addr),
-    .wdata (stage_data[0]),
+    .wdata (stage_word),
     .rdata (ram_rdata)
   );
 
+  // The word index within the page is counted beside the pointer, so that
+  // the word stage gets it from a register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
-      fetch_ptr  <= '0;
+      read_valid  <= 1'b0;
+      fetch_ptr   <= '0;
+      fetch_index <= '0;
     end else begin
-      read_valid <= read_now;
+      // A read issued as the word stage moves to the next page belongs to
+      // the old page and is not taken
+      read_valid <= read_now & ~leave;
       if (begin_scan) begin
-        fetch_ptr <= alloc_ptr;
+        fetch_ptr   <= alloc_ptr;
+        fetch_index <= '0;
       end else if (end_scan) begin
-        fetch_ptr <= alloc_next;
+        fetch_ptr   <= alloc_next;
+        fetch_index <= '0;
       end else if (leave) begin
-        fetch_ptr <= decode_base_n;
+        fetch_ptr   <= decode_base_n;
+        fetch_index <= '0;
       end else if (stall && read_valid) begin
         // The word that lands now is dropped and read again
-        fetch_ptr <= read_addr;
-      end else if (cut_now || read_now) begin
-        fetch_ptr <= fetch_ptr + 10'd1;
+        fetch_ptr   <= read_addr;
+        fetch_index <= {1'b0, read_index};
+      end else if (flop_now || read_now) begin
+        fetch_ptr   <= fetch_ptr + 10'd1;
+        fetch_index <= fetch_index + 9'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     read_addr  <= fetch_ptr;
-    read_index <= page_offset[7:0];
+    read_index <= fetch_index[7:0];
   end
 
   // ------------------------------------------------------------------
@@ -577,78 +632,90 @@ module rse_lane (
 
   logic [127:0] word;
   logic         word_go;
-  logic         word_err;
-  logic [7:0]   w;
-  logic [7:0]   ws;
-  logic [3:0]   b;
-  logic [7:0]   w_from_start;
+  logic         word_error;
+  logic [7:0]   word_index;
+  logic [7:0]   start_word;
+  logic [3:0]   start_byte;
+  logic [7:0]   word_offset;
   logic [12:0]  word_first_byte;
-  logic         len_known;
-  logic [7:0]   asm_last_word;
-  logic         write_prev;
-  logic         write_cur;
-  logic [1:0]   prev_slot;
-  logic [1:0]   cur_slot;
+  logic         length_known;
+  logic [7:0]   build_last_word;
+  logic         write_previous;
+  logic         write_current;
+  logic [1:0]   previous_slot;
+  logic [1:0]   current_slot;
   logic         complete;
   logic [127:0] funnel_pair;
   logic [127:0] funnel_word;
   logic [255:0] word_pair;
 
-  logic         l_fire;
-  logic [7:0]   l_value;
-  logic [12:0]  l_end;
-  logic         l_bad;
-  logic         l_last;
+  logic         length_read;
+  logic [7:0]   length_value;
+  logic [12:0]  length_end;
+  logic         length_bad;
+  logic         length_last;
   logic         bad_emit;
-  logic [15:0]  hdr_used;
+  logic [15:0]  header_used;
 
-  assign word    = cut_now ? stage_data[0] : ram_rdata;
-  assign word_go = cut_now | (read_valid & ~stall & ~flush);
-  assign w       = cut_now ? page_offset[7:0] : read_index;
-  assign word_err = decode_err_valid & (w[7:1] >= decode_err_beat);
+  assign word       = read_valid ? ram_rdata : stage_fetch;
+  assign word_go    = flop_now | (read_valid & ~stall & ~flush);
+  assign word_index = read_valid ? read_index : fetch_index[7:0];
+  assign word_error = decode_error_valid & (word_index[7:1] >= decode_error_beat);
 
-  assign ws              = asm_start[11:4];
-  assign b               = asm_start[3:0];
-  assign w_from_start    = w - ws;
-  assign word_first_byte = {1'b0, w, 4'b0000};
-  assign len_known       = next_start != asm_start;
-  assign asm_last_word   = 8'((next_start - 13'd1) >> 4);
+  assign start_word      = build_start[11:4];
+  assign start_byte      = build_start[3:0];
+  assign word_offset     = word_index - start_word;
+  assign word_first_byte = {1'b0, word_index, 4'b0000};
+  assign length_known    = next_start != build_start;
+  assign build_last_word = 8'((next_start - 13'd1) >> 4);
 
   // A chunk is 16 entry bytes. The one that began in the previous word is cut
   // from both words, the one that begins here from this word alone.
-  assign word_pair   = {word, prev_word};
-  assign funnel_pair = word_pair[{1'b0, b, 3'b000} +: 128];
-  assign funnel_word = word >> {b, 3'b000};
+  assign word_pair   = {word, previous_word};
+  assign funnel_pair = word_pair[{1'b0, start_byte, 3'b000} +: 128];
+  assign funnel_word = word >> {start_byte, 3'b000};
 
-  assign prev_slot = w_from_start[1:0] - 2'd1;
-  assign cur_slot  = w_from_start[1:0];
+  assign previous_slot = word_offset[1:0] - 2'd1;
+  assign current_slot  = word_offset[1:0];
 
-  assign write_prev = asm_active & len_known & (b != 4'd0)
-                    & (w_from_start >= 8'd1) & (w_from_start <= 8'd3)
-                    & (next_start > word_first_byte);
+  assign write_previous = build_active & length_known & (start_byte != 4'd0)
+                        & (word_offset >= 8'd1) & (word_offset <= 8'd3)
+                        & (next_start > word_first_byte);
 
-  assign write_cur = asm_active & (w_from_start <= 8'd2)
-                   & (len_known ? ((word_first_byte + {9'd0, b} < next_start)
-                                   & ((b == 4'd0) | (next_start <= word_first_byte + 13'd16)))
-                                : ((w_from_start == 8'd0) & (b == 4'd0)));
+  // Before its length is read, an entry can only complete its first chunk,
+  // and only when it starts on a word boundary
+  assign write_current = build_active & (word_offset <= 8'd2)
+                       & (length_known
+                          ? ((word_first_byte + {9'd0, start_byte} < next_start)
+                             & ((start_byte == 4'd0) | (next_start <= word_first_byte + 13'd16)))
+                          : ((word_offset == 8'd0) & (start_byte == 4'd0)));
 
-  assign complete = word_go & asm_active & len_known & (asm_last_word == w);
+  assign complete = word_go & build_active & length_known & (build_last_word == word_index);
 
-  // Entry length loop: one byte select and one add
-  assign l_fire  = word_go & hdr_done & ~entries_done & (next_start[11:4] == w);
-  assign l_value = 8'(word >> {next_start[3:0], 3'b000});
-  assign l_end   = next_start + {5'd0, l_value};
-  assign l_bad   = (l_value < 8'd20) | (l_value > 8'd44) | (l_end > limit);
-  assign l_last  = l_end == limit;
+  // Once the last entry of a page that goes on to its sibling is assembled,
+  // the word stage moves to the sibling at once. Waiting for that entry's
+  // decision would leave a gap of a few cycles in which new words are only
+  // written, and a lane that writes most cycles cannot catch up afterwards.
+  // Should the entry end the scan instead, the end flushes the early work.
+  assign early_leave = complete & ~build_header & build_last & header_decided & follow;
 
-  assign bad_emit = bad_pending & ~stall & ~flush;
-  assign hdr_used = word[79:64];
+  // Entry length loop: one byte select and one add. The bytes left in the
+  // entry area are counted down beside it, so the bound check needs no add.
+  assign length_read  = word_go & header_done & ~entries_done & (next_start[11:4] == word_index);
+  assign length_value = read_valid ? 8'(ram_rdata >> {next_start[3:0], 3'b000})
+                                   : 8'(stage_fetch >> {next_start[3:0], 3'b000});
+  assign length_end   = next_start + {5'd0, length_value};
+  assign length_bad   = (length_value < 8'd20) | (length_value > 8'd44) | ({5'd0, length_value} > room);
+  assign length_last  = {5'd0, length_value} == room;
+
+  assign bad_emit    = bad_pending & ~stall & ~flush;
+  assign header_used = word[79:64];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      asm_active   <= 1'b0;
-      asm_header   <= 1'b0;
-      hdr_done     <= 1'b0;
+      build_active <= 1'b0;
+      build_header <= 1'b0;
+      header_done  <= 1'b0;
       entries_done <= 1'b1;
       bad_pending  <= 1'b0;
       x1_valid     <= 1'b0;
@@ -656,32 +723,32 @@ module rse_lane (
       if (begin_scan || leave || end_scan) begin
         // The header is assembled as a pseudo entry over bytes 4 to 47, so
         // that the high key lands where an entry's suffix would
-        asm_active   <= 1'b1;
-        asm_header   <= 1'b1;
-        hdr_done     <= 1'b0;
+        build_active <= 1'b1;
+        build_header <= 1'b1;
+        header_done  <= 1'b0;
         entries_done <= 1'b0;
         bad_pending  <= 1'b0;
-        x1_valid     <= 1'b0;
+        x1_valid     <= complete & ~flush;
       end else begin
         x1_valid <= complete | bad_emit;
         if (bad_emit) begin
           bad_pending <= 1'b0;
         end
-        if (complete && asm_header) begin
-          asm_header   <= 1'b0;
-          hdr_done     <= 1'b1;
-          asm_active   <= used_ok & ~used_zero;
+        if (complete && build_header) begin
+          build_header <= 1'b0;
+          header_done  <= 1'b1;
+          build_active <= used_ok & ~used_zero;
           entries_done <= ~used_ok | used_zero;
         end else begin
           if (complete) begin
-            asm_active <= ~entries_done | l_fire;
+            build_active <= ~entries_done | length_read;
           end
-          if (l_fire) begin
-            if (l_bad) begin
-              asm_active   <= 1'b0;
+          if (length_read) begin
+            if (length_bad) begin
+              build_active <= 1'b0;
               entries_done <= 1'b1;
               bad_pending  <= 1'b1;
-            end else if (l_last) begin
+            end else if (length_last) begin
               entries_done <= 1'b1;
             end
           end
@@ -692,76 +759,83 @@ module rse_lane (
 
   always_ff @(posedge clk) begin
     if (begin_scan || leave || end_scan) begin
-      asm_start  <= 13'd4;
-      next_start <= 13'd48;
+      build_start <= 13'd4;
+      next_start  <= 13'd48;
     end else if (word_go) begin
-      prev_word <= word;
+      previous_word <= word;
 
-      if (complete && asm_header) begin
-        asm_start  <= 13'd64;
-        next_start <= 13'd64;
-        asm_first  <= 1'b1;
+      if (complete && build_header) begin
+        build_start <= 13'd64;
+        next_start  <= 13'd64;
+        room        <= used_bytes;
+        build_first <= 1'b1;
       end else begin
         if (complete) begin
-          asm_start <= next_start;
+          build_start <= next_start;
         end
-        if (l_fire) begin
-          next_start     <= l_end;
-          asm_first      <= next_start == 13'd64;
-          asm_last       <= l_last;
-          asm_err_first  <= word_err;
-          asm_err_second <= word_err;
-          bad_err        <= word_err;
+        if (length_read) begin
+          next_start         <= length_end;
+          room               <= room - {5'd0, length_value};
+          build_first        <= next_start == 13'd64;
+          build_last         <= length_last;
+          build_error_first  <= word_error;
+          build_error_second <= word_error;
+          bad_error          <= word_error;
         end
         // The shared-prefix byte sits in the next word
-        if (asm_active && b == 4'd15 && w_from_start == 8'd1) begin
-          asm_err_second <= word_err;
+        if (build_active && start_byte == 4'd15 && word_offset == 8'd1) begin
+          build_error_second <= word_error;
         end
       end
 
       // Leaf header
-      if (w == 8'd0) begin
-        page_ok     <= word[31:0] == expected_page;
-        level_ok    <= word[39:32] == 8'd0;
-        has_sibling <= word[40];
-        entry_count <= word[63:48];
-        used_ok     <= hdr_used <= 16'd4032;
-        used_zero   <= hdr_used == 16'd0;
-        limit       <= 13'd64 + hdr_used[12:0];
-        split_ok    <= word[127:80] <= snapshot;
+      if (word_index == 8'd0) begin
+        page_ok       <= word[31:0] == expected_page;
+        level_ok      <= word[39:32] == 8'd0;
+        has_sibling   <= word[40];
+        entry_count   <= word[63:48];
+        count_zero    <= word[63:48] == 16'd0;
+        used_ok       <= header_used <= 16'd4032;
+        used_zero     <= header_used == 16'd0;
+        used_bytes    <= header_used[12:0];
+        split_version <= word[127:80];
       end
-      if (w == 8'd1) begin
+      if (word_index == 8'd1) begin
         sibling_page <= word[31:0];
       end
     end
+  end
+
+  // The split version is compared a cycle after it lands, well before the
+  // header reaches the decide stage
+  always_ff @(posedge clk) begin
+    split_ok <= ~is_greater({144'd0, split_version}, {144'd0, snapshot});
   end
 
   // Entry assembly buffer, handed to the next stage when complete
   always_ff @(posedge clk) begin
     if (word_go) begin
       for (int k = 0; k < 3; k++) begin
-        if (write_prev && prev_slot == 2'(k)) begin
+        if (write_previous && previous_slot == 2'(k)) begin
           x1_slot[k] <= funnel_pair;
         end
-        if (write_cur && cur_slot == 2'(k)) begin
+        if (write_current && current_slot == 2'(k)) begin
           x1_slot[k] <= funnel_word;
         end
       end
     end
-    begin
-      x1_header     <= asm_header;
-      x1_bad        <= bad_emit;
-      x1_first      <= asm_first;
-      x1_last       <= asm_header ? used_zero : asm_last;
-      x1_err_first  <= bad_emit ? bad_err : asm_err_first;
-      x1_err_second <= asm_err_second;
-      x1_err_any    <= word_err;
-      x1_length     <= 6'(next_start - asm_start);
-    end
+    x1_header       <= build_header;
+    x1_bad          <= bad_emit;
+    x1_first        <= build_first;
+    x1_last         <= build_header ? used_zero : build_last;
+    x1_error_first  <= bad_emit ? bad_error : build_error_first;
+    x1_error_second <= build_error_second;
+    x1_error_any    <= word_error;
+    x1_length       <= 6'(next_start - build_start);
   end
 
   // ------------------------------------------------------------------
-  // Field extraction, key rebuild and compares
+  // Field extraction and suffix placement
   // ------------------------------------------------------------------
 
   logic [7:0]   entry_shared;
@@ -773,7 +847,6 @@ module rse_lane (
   logic [47:0]  entry_locator;
   logic [4:0]   shared_clamped;
   logic         entry_format;
-  logic [191:0] placed_suffix;
   logic [191:0] prefix_mask;
   logic [191:0] merged_key;
   logic [1:0]   versus_start;
@@ -785,22 +858,6 @@ module rse_lane (
   assign entry_begin   = x1_slot[0][63:16];
   assign entry_end     = x1_slot[0][111:64];
   assign entry_locator = {x1_slot[1][31:0], x1_slot[0][127:112]};
-
-  // Greater and equal from one tree, so that a key and its operand are
-  // compared once for both
-  function automatic logic [1:0] compare_key(input logic [191:0] key, input logic [191:0] other);
-    logic [191:0] greater;
-    logic [191:0] equal;
-    greater = key & ~other;
-    equal   = ~(key ^ other);
-    for (int span = 1; span < 192; span = span * 2) begin
-      for (int i = 0; i + span < 192; i = i + 2 * span) begin
-        greater[i] = greater[i + span] | (equal[i + span] & greater[i]);
-        equal[i]   = equal[i + span] & equal[i];
-      end
-    end
-    return {greater[0], equal[0]};
-  endfunction
 
   // Suffix bytes in key order: entry bytes 20 to 43
   always_comb begin
@@ -819,42 +876,69 @@ module rse_lane (
                         & (({2'b00, entry_shared} + {4'd0, suffix_length} > 10'd24)
                            | (x1_first & (entry_shared != 8'd0)));
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      x2_valid <= 1'b0;
+    end else begin
+      x2_valid <= x1_valid & ~flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x2_header       <= x1_header;
+    x2_bad          <= x1_bad;
+    x2_format       <= entry_format;
+    x2_last         <= x1_last;
+    x2_error_first  <= x1_error_first;
+    x2_error_second <= x1_error_second;
+    x2_error_any    <= x1_error_any;
+    x2_visible      <= ~is_greater({144'd0, entry_begin}, {144'd0, snapshot})
+                     & is_greater({144'd0, entry_end}, {144'd0, snapshot});
+    x2_shared       <= shared_clamped;
+    x2_suffix       <= (suffix & suffix_mask) >> {shared_clamped, 3'b000};
+    x2_locator      <= entry_locator;
+  end
+
+  // ------------------------------------------------------------------
+  // Key rebuild and compares
+  // ------------------------------------------------------------------
+
   // The shared prefix comes from the previous key, the loop closed in x3_key
-  assign placed_suffix = (suffix & suffix_mask) >> {shared_clamped, 3'b000};
-  assign prefix_mask   = ~({192{1'b1}} >> {shared_clamped, 3'b000});
-  assign merged_key    = (x3_key & prefix_mask) | placed_suffix;
-  assign versus_start  = compare_key(merged_key, start_key);
-  assign above_end     = merged_key > end_key;
-  assign versus_high   = compare_key(merged_key, high_key);
+  assign prefix_mask  = ~({192{1'b1}} >> {x2_shared, 3'b000});
+  assign merged_key   = (x3_key & prefix_mask) | x2_suffix;
+  assign versus_start = compare_key(merged_key, start_key);
+  assign versus_high  = compare_key(merged_key, high_key);
+  assign above_end    = is_greater(merged_key, end_key);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       x3_valid <= 1'b0;
     end else begin
-      x3_valid <= x1_valid & ~flush;
+      x3_valid <= x2_valid & ~flush;
     end
   end
 
+  // Only the key closes a loop and must hold between entries
   always_ff @(posedge clk) begin
-    if (x1_valid) begin
-      x3_header     <= x1_header;
-      x3_bad        <= x1_bad;
-      x3_format     <= entry_format;
-      x3_last       <= x1_last;
-      x3_err_first  <= x1_err_first;
-      x3_err_second <= x1_err_second;
-      x3_err_any    <= x1_err_any;
-      x3_visible    <= (entry_begin <= snapshot) & (snapshot < entry_end);
-      x3_key        <= merged_key;
-      x3_locator    <= entry_locator;
-      x3_ge_start   <= |versus_start;
-      x3_gt_start   <= versus_start[1];
-      x3_gt_end     <= above_end;
-      x3_ge_high    <= |versus_high;
-      x3_gt_high    <= versus_high[1];
+    x3_header       <= x2_header;
+    x3_bad          <= x2_bad;
+    x3_format       <= x2_format;
+    x3_last         <= x2_last;
+    x3_error_first  <= x2_error_first;
+    x3_error_second <= x2_error_second;
+    x3_error_any    <= x2_error_any;
+    x3_visible      <= x2_visible;
+    x3_locator      <= x2_locator;
+    x3_ge_start     <= |versus_start;
+    x3_gt_start     <= versus_start[1];
+    x3_gt_end       <= above_end;
+    x3_ge_high      <= |versus_high;
+    x3_gt_high      <= versus_high[1];
+    if (x2_valid) begin
+      x3_key <= merged_key;
     end
     // The entries behind a header compare against its high key
-    if (x1_valid && x1_header && !flush) begin
+    if (x2_valid && x2_header && !flush) begin
       high_key <= merged_key;
     end
   end
@@ -869,6 +953,8 @@ module rse_lane (
   logic [239:0] push_data;
   logic [2:0]   queue_kept;
   logic [2:0]   queue_count_n;
+  logic [3:0]   queue_move;
+  logic [3:0]   queue_full_n;
 
   assign push_record   = act & decide_push;
   assign push_status   = (state == S_FINISH) & queue_room;
@@ -882,20 +968,26 @@ module rse_lane (
       state       <= S_IDLE;
       idle        <= 1'b1;
       queue_count <= '0;
+      queue_full  <= '0;
       rec_valid   <= 1'b0;
       rec_many    <= 1'b0;
       fill_behind <= 1'b0;
     end else begin
       queue_count <= queue_count_n;
-      rec_valid   <= queue_count_n != 3'd0;
-      rec_many    <= queue_count_n >= 3'd2;
-      fill_behind <= (state == S_RUN) & ~written_ahead[9] & (written_ahead >= BEHIND_WORDS);
+      queue_full  <= queue_full_n;
+      rec_valid   <= queue_full_n[0];
+      rec_many    <= queue_full_n[0] & queue_full_n[1];
+      fill_behind <= (state == S_RUN) & ~lag_words[9] & (lag_words >= BEHIND_WORDS);
 
       case (state)
         S_IDLE: begin
           if (start) begin
-            idle  <= 1'b0;
-            state <= (ctx_error == 8'h00) ? S_RUN : S_FINISH;
+            idle <= 1'b0;
+            if (ctx_error == 8'h00) begin
+              state <= S_RUN;
+            end else begin
+              state <= S_FINISH;
+            end
           end
         end
         S_RUN: begin
@@ -939,33 +1031,66 @@ module rse_lane (
         error_code <= decide_code;
       end
       if (leave) begin
-        expected_page <= request ? request_page : next_page;
+        expected_page <= request ? sibling_page : next_page;
         first_leaf    <= 1'b0;
       end
     end
 
-    if (begin_scan || leave) begin
-      parsed <= '0;
-    end else if (act && !x3_header && decide_code == 8'h00) begin
-      parsed <= parsed_next;
-    end
+    // Entries still owed by the header's count
     if (act && x3_header) begin
-      follow <= decide_follow;
+      entries_left  <= entry_count;
+      follow        <= decide_follow;
+      page_sibling  <= has_sibling;
+      page_split_ok <= split_ok;
+    end else if (act) begin
+      entries_left <= entries_left - 16'd1;
+    end
+
+    if (begin_scan || leave) begin
+      header_decided <= 1'b0;
+    end else if (act && x3_header) begin
+      header_decided <= 1'b1;
+    end
+    if (begin_scan || (act && x3_header)) begin
+      left_early <= 1'b0;
+    end else if (early_leave && !end_scan) begin
+      left_early <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      queue_data[2:0]   <= queue_data[3:1];
-      queue_status[2:0] <= queue_status[3:1];
-      queue_error[2:0]  <= queue_error[3:1];
+  // Records enter at slot 3 and move one slot towards the head whenever the
+  // slot ahead is free or being emptied, so each slot has one source. The
+  // count reserves space as a plain FIFO would, and slot 3 is always free
+  // when the count allows a push.
+  always_comb begin
+    logic moving;
+    moving        = pop;
+    queue_move[0] = moving;
+    for (int i = 1; i < 4; i++) begin
+      moving        = queue_full[i] & (~queue_full[i - 1] | moving);
+      queue_move[i] = moving;
     end
-    for (int i = 0; i < 4; i++) begin
-      if (push && 3'(i) == queue_kept) begin
-        queue_data[i]   <= push_data;
-        queue_status[i] <= push_status;
-        queue_error[i]  <= push_status & (error_code != 8'h00);
+  end
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      queue_full_n[i] = queue_move[i + 1] | (queue_full[i] & ~queue_move[i]);
+    end
+    queue_full_n[3] = push | (queue_full[3] & ~queue_move[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (queue_move[i + 1]) begin
+        queue_data[i]   <= queue_data[i + 1];
+        queue_status[i] <= queue_status[i + 1];
+        queue_error[i]  <= queue_error[i + 1];
       end
+    end
+    if (push) begin
+      queue_data[3]   <= push_data;
+      queue_status[3] <= push_status;
+      queue_error[3]  <= push_status & (error_code != 8'h00);
     end
   end
 
@@ -974,43 +1099,93 @@ module rse_lane (
   assign rec_error  = queue_error[0];
 
   // The gate stays open while a beat can still arrive, even for a dropped page
-  assign clk_req = (state != S_IDLE) | start | beat_valid | (stage_count != 2'd0);
+  assign clk_req = (state != S_IDLE) | start | beat_valid | stage_pop;
 
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
 
-  logic       word_ready_last;
-  logic [9:0] fetch_ptr_last;
+  // Last pointer that arrived at and was written to each ring word, kept
+  // only for the checks below
+  logic [255:0]     shadow_valid;
+  logic [9:0]       shadow_ptr [256];
+  logic [255:0]     arrived_valid;
+  logic [9:0]       arrived_ptr [256];
+  logic             fetch_written;
+  logic             fetch_arrived;
+  logic [9:0]       index_check;
 
+  // An entry is cleared when a burst claims its word again, so that a pointer
+  // from an earlier lap of the ring cannot match
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_ready_last <= 1'b0;
+      shadow_valid  <= '0;
+      arrived_valid <= '0;
     end else begin
-      word_ready_last <= read_now;
+      if (transfer) begin
+        for (int i = 0; i < 4; i++) begin
+          shadow_valid[alloc_ptr[7:0] + 8'(i)]  <= 1'b0;
+          arrived_valid[alloc_ptr[7:0] + 8'(i)] <= 1'b0;
+        end
+      end
+      if (ram_we) begin
+        shadow_valid[ram_addr] <= 1'b1;
+      end
+      if (beat_valid) begin
+        arrived_valid[arrive_ptr[7:0]]         <= 1'b1;
+        arrived_valid[arrive_ptr[7:0] + 8'd1]  <= 1'b1;
+      end
     end
-    fetch_ptr_last <= fetch_ptr;
+    if (ram_we) begin
+      shadow_ptr[ram_addr] <= write_ptr;
+    end
+    if (beat_valid) begin
+      arrived_ptr[arrive_ptr[7:0]]        <= arrive_ptr;
+      arrived_ptr[arrive_ptr[7:0] + 8'd1] <= arrive_ptr + 10'd1;
+    end
+  end
+
+  assign fetch_written = shadow_valid[fetch_ptr[7:0]] && shadow_ptr[fetch_ptr[7:0]] == fetch_ptr;
+  assign fetch_arrived = arrived_valid[fetch_ptr[7:0]] && arrived_ptr[fetch_ptr[7:0]] == fetch_ptr;
+  assign index_check   = fetch_ptr - decode_base;
+
+  // Assertions wait for a reset, because the registers start at random
+  // Only the checks read this flag, so the initial value never reaches a gate.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(start && state != S_IDLE));
-      assert ({1'b0, stage_kept} + (beat_valid ? 3'd2 : 3'd0) <= 3'd3);
+      assert (stage_count - (stage_pop ? 10'd1 : 10'd0) + (beat_valid ? 10'd2 : 10'd0) <= 10'd3);
       assert (queue_count_n <= 3'd4);
+      assert (!(push && queue_full[3] && !queue_move[3]));
       assert (held_words <= 10'd256);
+      if (state == S_RUN) begin
+        assert (index_check == {1'b0, fetch_index});
+      end
 
-      // While the lane is not blocked (a word of its page is written at the
-      // fetch pointer, or being written, and the record queue has room), it
-      // decodes one 16-byte buffer word per cycle, in ring order.
-      if (fetch_ok && ((written_ahead != 10'd0 && !written_ahead[9] && !stage_write_now)
-                       || (stage_write_now && stage_addr[0] == fetch_ptr && !read_valid))) begin
-        assert (cut_now || read_now);
+      // While the lane is not blocked (the word at the fetch pointer has
+      // arrived and the record queue has room), it decodes one 16-byte buffer
+      // word per cycle. Only a word older than the staging has to wait for a
+      // cycle without a write.
+      if (state == S_RUN && !stall && !flush && !fetch_index[8] && fetch_arrived) begin
+        if (arrive_ptr - fetch_ptr <= 10'(STAGE_WORDS) || !ram_we) begin
+          assert (word_go || read_now);
+        end
       end
-      if (word_ready_last && !stall && !flush) begin
-        assert (word_go && !cut_now && read_addr == fetch_ptr_last);
+      if (read_now) begin
+        assert (fetch_written);
       end
-      if (cut_now) begin
-        assert (stage_write[0] && stage_addr[0] == fetch_ptr);
+      if (flop_now) begin
+        assert (fetch_arrived);
       end
 
       // Beats are pairs of words, and a kept beat lies inside its page

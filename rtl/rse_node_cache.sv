@@ -11,8 +11,8 @@ module rse_node_cache (
   input  logic [7:0]         sep_read_addr,
   input  logic               ptr_read,
   input  logic [7:0]         ptr_read_addr,
-  output logic [3:0][127:0]  sep_rdata,
-  output logic [1:0][127:0]  ptr_rdata,
+  output logic [511:0]       sep_rdata,
+  output logic [255:0]       ptr_rdata,
 
   input  logic [6:0]         slot,
   output logic               slot_valid,
@@ -28,9 +28,7 @@ module rse_node_cache (
   output logic               beat_valid,
   output logic [63:0]        beat_header,
   output logic               beat_error,
-  output logic               beat_last,
-
-  output logic               active
+  output logic               beat_last
 );
 
   logic [127:0] valid;
@@ -127,7 +125,7 @@ module rse_node_cache (
     .we    (sep_we),
     .addr  (sep_addr),
     .wdata (beat_data[127:0]),
-    .rdata (sep_rdata[0])
+    .rdata (sep_rdata[127:0])
   );
 
   rse_sram u_sep1 (
@@ -136,7 +134,7 @@ module rse_node_cache (
     .we    (sep_we),
     .addr  (sep_addr),
     .wdata (beat_data[255:128]),
-    .rdata (sep_rdata[1])
+    .rdata (sep_rdata[255:128])
   );
 
   rse_sram u_sep2 (
@@ -145,7 +143,7 @@ module rse_node_cache (
     .we    (sep_we),
     .addr  (sep_addr),
     .wdata (beat_data[127:0]),
-    .rdata (sep_rdata[2])
+    .rdata (sep_rdata[383:256])
   );
 
   rse_sram u_sep3 (
@@ -154,7 +152,7 @@ module rse_node_cache (
     .we    (sep_we),
     .addr  (sep_addr),
     .wdata (beat_data[255:128]),
-    .rdata (sep_rdata[3])
+    .rdata (sep_rdata[511:384])
   );
 
   rse_sram u_ptr0 (
@@ -163,7 +161,7 @@ module rse_node_cache (
     .we    (ptr_we),
     .addr  (ptr_addr),
     .wdata (beat_data[127:0]),
-    .rdata (ptr_rdata[0])
+    .rdata (ptr_rdata[127:0])
   );
 
   rse_sram u_ptr1 (
@@ -172,9 +170,7 @@ module rse_node_cache (
     .we    (ptr_we),
     .addr  (ptr_addr),
     .wdata (beat_data[255:128]),
-    .rdata (ptr_rdata[1])
+    .rdata (ptr_rdata[255:128])
   );
-
-  assign active = |sep_ce || ptr_ce || beat_valid;
 
 endmodule

@@ -41,8 +41,8 @@ module rse_record_merge #(
   logic [LANES-1:0]  eligible;
   logic [LANES-1:0]  grant;
   logic              grant_any;
-  logic [1:0]        rr_base;
-  logic [1:0]        rr_next;
+  logic [1:0]        turn;
+  logic [1:0]        turn_next;
   logic              room;
 
   assign transfer  = lane_valid & lane_ready;
@@ -67,14 +67,14 @@ module rse_record_merge #(
   always_comb begin
     grant     = '0;
     grant_any = 1'b0;
-    rr_next   = rr_base;
+    turn_next = turn;
     for (int step = 0; step < LANES; step++) begin
       int lane;
-      lane = (int'(rr_base) + step) % LANES;
+      lane = (int'(turn) + step) % LANES;
       if (!grant_any && eligible[lane]) begin
         grant[lane] = 1'b1;
         grant_any   = 1'b1;
-        rr_next     = 2'((lane + 1) % LANES);
+        turn_next   = 2'((lane + 1) % LANES);
       end
     end
   end
@@ -82,11 +82,11 @@ module rse_record_merge #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_ready <= '0;
-      rr_base    <= '0;
+      turn       <= '0;
     end else begin
       lane_ready <= room ? grant : '0;
       if (room && grant_any) begin
-        rr_base <= rr_next;
+        turn <= turn_next;
       end
     end
   end
@@ -105,14 +105,29 @@ module rse_record_merge #(
   always_ff @(posedge clk) begin
     if (port_fire) begin
       beat_data[1:0] <= beat_data[2:1];
-      beat_tid[1:0]  <= beat_tid[2:1];
-      beat_user[1:0] <= beat_user[2:1];
     end
     for (int i = 0; i < 3; i++) begin
       if (push && 2'(i) == kept) begin
         beat_data[i] <= lane_data[from_lane];
-        beat_tid[i]  <= from_lane;
-        beat_user[i] <= {lane_error[from_lane], lane_status[from_lane]};
+      end
+    end
+  end
+
+  // The side-band bits are reset so that the port shows no unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_tid  <= '0;
+      beat_user <= '0;
+    end else begin
+      if (port_fire) begin
+        beat_tid[1:0]  <= beat_tid[2:1];
+        beat_user[1:0] <= beat_user[2:1];
+      end
+      for (int i = 0; i < 3; i++) begin
+        if (push && 2'(i) == kept) begin
+          beat_tid[i]  <= from_lane;
+          beat_user[i] <= {lane_error[from_lane], lane_status[from_lane]};
+        end
       end
     end
   end
@@ -139,8 +154,20 @@ module rse_record_merge #(
     end
   end
 
+  // Assertions wait for a reset, because the registers start at random
+  // Only the checks read this flag, so the initial value never reaches a gate.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert ((transfer & (transfer - 1'b1)) == '0);
       assert (!(push && kept == 2'd3));
       assert (!(rec_tvalid && rec_tuser[1] && !rec_tuser[0]));
