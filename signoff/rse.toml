@@ -19,3 +19,35 @@ sdc = ["constraints/rse_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rse_shift.sdc"]
+
+# Scan ports: shift runs at 10 ns, and in function the chains are idle
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+# Functional ports keep their budgets in shift mode, where the SDC holds them
+# at the same delays against the 10 ns clocks
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -1,0 +1,48 @@
+====
+Runs
+====
+
+Each row is one run of the flow, from a clean build folder unless it says
+otherwise. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
+33 ps setup uncertainty and ideal clocks, as the flow reports it after the
+stage named. Area is the placed standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - LANES
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS at FF (ps)
+     - Overflow
+     - DRC
+     - Cells placed
+     - Cell area (um2)
+     - Record
+   * - r01
+     - df3d23a
+     - 4 and 3
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 95,974 and 78,454 synthesized
+     - 12,700 and 9,000
+     - r01_synthesis.rst
+   * - r02
+     - bb5cd34
+     - 4
+     - detailed placement
+     - +0.3 (global -34.0)
+     - 0.0 (global -194.4)
+     - +10.0
+     - not run
+     - not run
+     - 131,641 instances
+     - 17,620
+     - r02_placement.rst
