@@ -77,8 +77,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/rse_func.sdc",
-      "constraints/rse_shift.sdc"
+      "constraints/rse_func.sdc"
     ]
   },
   "goal": {

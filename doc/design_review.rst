@@ -168,7 +168,8 @@ Budgets
      - The unit table and the flip-flop count disagree.
      - minor
      - The figures are rederived and replaced by the first synthesis.
-     - Cell and flip-flop counts of the first synthesis in runs/.
+     - Cell and flip-flop counts of the first synthesis (run r01). The lane
+       came out at about 2.6 times the plan's figure.
 
 Second review
 =============
@@ -201,9 +202,12 @@ Second review
      - serious
      - A lagging lane gets at most one burst in 16 cycles, so reads outnumber
        writes and the backlog drains. Each lane has a four-record queue, so a
-       short merge conflict does not put it behind.
-     - Bench record-bound phase with a stall and release (FIGURE
-       leaf_cycles at three and four active scans).
+       short merge conflict does not put it behind, and decodes from its last
+       eight arrived words while writes go on.
+     - Bench workload, latency250 and stalls. At LANES = 4: 128 cycles a
+       leaf, 99 records per 100 cycles. At three lanes the fill-bound phase
+       gives 128 but the record-bound phase 83, which is still open (run
+       r01).
    * - R3
      - Root page and level need two register writes many cycles apart, so a
        scan between them fetches the new root at the old level, or the old

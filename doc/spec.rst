@@ -498,6 +498,61 @@ The core side sees the request fall and finishes its half of the handshake, so
 no core state is lost. A write that the core had already served stays done.
 The register partner must be reset with reg_rst_n.
 
+Floorplan
+=========
+
+The outline is 4:1 with the long edges north and south, between the host
+interface block to the north and the DRAM fabric to the south. The flow sizes
+the core from the synthesized netlist: standard cells (each flip-flop counted
+at the size of its scan twin) plus macros, at 52% utilization. At LANES = 4
+this gives 14,750 um2 of cells and 14,045 um2 of macros, so a core of
+485.5 by 121.2 um inside a die of 489.8 by 125.6 um. The outline is
+provisional until RTL freeze.
+
+All ten macros stand upright (84 um tall) and flush with the south core edge.
+None is rotated by 90 degrees, because the kit is a FinFET process in which
+the fins and gates of the bit cells run in one direction across the die. A
+macro in R0 has its pins on its west edge, and its mirror (MY) on its east
+edge, so a pair in MY and R0 faces a shared channel. The strip of rows above
+the macros (about 37 um at LANES = 4) runs the whole length of the block and
+carries the east-west buses.
+
+From west to east:
+
+=================  ==========================================================
+Band               Contents
+=================  ==========================================================
+cache pairs        u_sep0 and u_sep1, u_sep2 and u_sep3, u_ptr0 and u_ptr1,
+                   each pair facing a 20 um channel that holds its compare
+                   slice or the pointer select and slot hash
+control            descent control, dispatcher and register file
+lane pair A        lane 0 and lane 1 buffers facing the lanes' channel
+centre             fill unit and merge
+lane pair B        lane 2 and lane 3 buffers (at LANES = 3 the third buffer
+                   stands alone at the east edge, facing the centre)
+=================  ==========================================================
+
+The width left after the cache pairs goes to the four logic bands in
+proportion to their cell area (at LANES = 4: control 28.8 um, each lane pair
+96.8 um, centre 35.8 um). Channels are at least 20 um wide, so their rows are
+long enough for taps, and macros keep a 2 um halo.
+
+The command and record pins are on the north edge, above the dispatcher and
+the merge. The AXI4 pins are on the south edge under the fill unit, between
+macros. The register port, clocks, resets and scan pins are on the west edge.
+Signals route on M1 to M7.
+
+Power grid
+----------
+
+Rails run on M1 and M2 at the row pitch. Straps on M5 and M6 (pitch 5.4 um)
+cover the core and the macros, whose supply pins are on M4. Wide straps on
+M8 (0.6 um) and M9 (1.6 um) carry the current across the block, and the M9
+straps are the block's supply pins. The via cut pitches between M5 and M8 and
+between M8 and M9 follow the kit's spacing rules. The static drop must stay
+within 3% on each rail at the typical corner with 4 mW for each macro. It has
+not been analysed yet.
+
 Verification
 ============
 

@@ -79,8 +79,8 @@ set m6_strap {0.288 0.096 5.4 0.513}
 # The M6 landing of each M5 to M8 via stack is as tall as the M8 strap is
 # wide, and M6 may be no wider than 640 nm, so the M8 straps stay at 0.6 um.
 # Straps with edges longer than 1 um need 1 um of spacing on M8 and M9.
-set m8_strap {0.6 1.0 10.0 2.0}
-set m9_strap {1.6 1.6 20.0 6.0}
+set m8_strap {0.6 1.0 5.4 2.0}
+set m9_strap {1.6 1.6 10.0 6.0}
 set ram_strap {0.12 0.072 2.7 1.0}
 set m5_m8_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}

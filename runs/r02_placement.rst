@@ -32,6 +32,10 @@ The worst core_clk endpoints after repair are in the lanes::
     g_lane[3].u_lane.fill_behind$_SDFF_PN0_/D        1038.38  1037.12   1.26 (MET)
     g_lane[0].u_lane.next_start[12]$_SDFFE_PP0P_/D   1055.50  1052.27   3.23 (MET)
 
+The worst of them starts at the core reset synchronizer (u_core_reset.held),
+whose output crosses about 480 um to lane 3. A local reset register in each
+unit would take that wire out of the cycle.
+
 The specification's aim for this stage, worst slack no lower than -55 ps, is
 met with 55 ps to spare. The lanes' page request and next-entry paths have no
 margin left for the clock tree and the wires, so they are the first to watch.
