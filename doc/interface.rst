@@ -4,7 +4,7 @@ Ports and registers
 
 This is what a user of the range scan engine sees at its ports and registers.
 Formats of commands, records, nodes and leaves, and the scan rules, are in the
-specification (doc/spec.rst).
+specification.
 
 Ports
 =====

@@ -11,7 +11,7 @@ one leaf at a time and sends every visible record in range to the record port.
 
 The block is built in ASAP7 with core_clk at 900 MHz and is signed off as one
 flat level. The ports and registers as seen by a user are given in the
-interface description (doc/interface.rst). This document gives the formats,
+description "Ports and registers". This document gives the formats,
 the behaviour behind the ports, the units, clocking and the floorplan.
 
 Keys

@@ -30,9 +30,9 @@ run yet.
 | eight separator compares and child select in one cycle | by design (descent cycle 1); not yet measured as a separate timing report | open |
 | one 16-byte buffer word per cycle per lane | lane assertion, passes in every bench run | rtl/rse_lane.sv |
 | command and record ports 450 ps, AXI4 600 ps, registers 4.0 ns | in the constraints; placed slack met | constraints/ |
-| SLVT at most 25% of cells | synthesis uses LVT and RVT only | scripts/slvt_share.tcl |
+| SLVT at most 25% of cells | 0 of 131,198 cells after global placement | scripts/slvt_share.tcl in make ci on a clean clone of c4fa497 |
 | static IR drop within 3% per rail | not run | open |
-| 4:1 outline at 52% starting utilization | 4:1, core sized at 52% of the synthesized netlist | scripts/check_floorplan.tcl |
+| 4:1 outline at 52% starting utilization | core 485.5 x 121.2 um (aspect 4.005), 52.00% at the floorplan | scripts/check_floorplan.tcl and utilization.tcl in make ci on a clean clone of c4fa497 |
 | ECO for the kit update | not started | open |
 
 ## What is closed and what is open
@@ -48,7 +48,7 @@ Open:
 
 * LANES is 4. Three lanes would come nearer the plan's 50,000 instances, but
   at three lanes the record-bound phase gives 83 to 84 records per 100 cycles
-  against 95 (runs/r01_synthesis.rst). The block is about 2.6 times the
+  against 95 (run r01). The block is about 2.6 times the
   plan's size per lane.
 * The throughput-at-three-lanes figure, the clock tree, routing, GDS, power,
   IR drop, DRC, LVS and every layout and timing sign-off check.
