@@ -133,13 +133,13 @@ proc latest_register {corner} {
 
 # What a sink still needs, in delay buffers, at the corner that allows the
 # fewest. Registers aim at the latest register, a RAM at its lead ahead of
-# the mean of its registers.
+# the mean of its registers. A sink may end a little past its target.
 proc sink_need {name} {
-  global arrival target ram_target delay_step
+  global arrival target ram_target delay_step overshoot_ps
   set goal [expr {[dict exists $ram_target $name] ? [dict get $ram_target $name] : $target}]
   set least 1e9
   foreach corner {WC BC} {
-    set gap [expr {[dict get $goal $corner] - [dict get $arrival $name $corner]}]
+    set gap [expr {[dict get $goal $corner] + [dict get $overshoot_ps $corner] - [dict get $arrival $name $corner]}]
     set least [expr {min($least, $gap / [dict get $delay_step $corner])}]
   }
   return $least
@@ -190,9 +190,9 @@ proc delay_ahead {iterm count} {
 # sink that needs a buffer more than its net gets it at its own pin. A net
 # with no timed sink below it needs nothing.
 proc pad {net parent added} {
-  global arrival need inserted delay_slack
+  global arrival need inserted
   if {$need($net) > 1e8} return
-  set count [expr {int(floor($need($net) - $added + $delay_slack))}]
+  set count [expr {int(floor($need($net) - $added))}]
   set driver [driver_of $net]
   if {$count > 0 && $driver ne "" && $parent ne ""} {
     foreach input [[$driver getInst] getITerms] {
@@ -213,7 +213,7 @@ proc pad {net parent added} {
         pad $child $net $added
       }
     } elseif {[dict exists $arrival [$inst getName]]} {
-      set count [expr {int(floor([sink_need [$inst getName]] - $added + $delay_slack))}]
+      set count [expr {int(floor([sink_need [$inst getName]] - $added))}]
       if {$count > 0} {
         delay_ahead $iterm $count
         incr inserted $count
@@ -222,13 +222,18 @@ proc pad {net parent added} {
   }
 }
 
+# The target is the latest register when a clock is first balanced. It stays
+# fixed, so that a sink that ends a little late does not raise everyone else.
 proc balance {clock passes} {
-  global block arrival target ram_target ram_partners ram_lead_ps need inserted
+  global block arrival target targets ram_target ram_partners ram_lead_ps need inserted
   set root [[$block findBTerm $clock] getNet]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     estimate_parasitics -placement
     set arrival [sink_arrivals $clock]
-    set target [dict create WC [latest_register WC] BC [latest_register BC]]
+    if {![dict exists $targets $clock]} {
+      dict set targets $clock [dict create WC [latest_register WC] BC [latest_register BC]]
+    }
+    set target [dict get $targets $clock]
     set ram_target {}
     dict for {ram partners} $ram_partners {
       set known {}
@@ -250,8 +255,8 @@ proc balance {clock passes} {
     need_below $root
     set inserted 0
     pad $root "" 0.0
-    puts [format "%s balance pass %d: latest register %.1f ps at SS and %.1f at FF, %d delay buffers" \
-      $clock $pass [dict get $target WC] [dict get $target BC] $inserted]
+    puts [format "%s balance pass %d: target %.1f ps at SS and %.1f at FF, latest %.1f and %.1f, %d delay buffers" \
+      $clock $pass [dict get $target WC] [dict get $target BC] [latest_register WC] [latest_register BC] $inserted]
     if {$inserted == 0} break
   }
 }
@@ -287,13 +292,14 @@ dict for {name net_name} $rams {
 # RAM clocks. Each RAM gets a driver at its clock pin, fed over a long wire by
 # a buffer that stands beside the driver of the chosen branch of its gated
 # clock. RAMs on the same branch share that feed, so that the branch sees one
-# light load. The branch is the one nearest the RAM among those early enough
-# to leave room for the two buffers and the wire. The balance then pads the
-# RAM to its lead, which must be at least 45 ps at FF.
-set ram_lead_ps {WC 80.0 BC 50.0}
+# load. The RAM clock pin is a large load, hence the strong driver. The
+# branch is the one nearest the RAM among those early enough to leave room
+# for the two buffers and the wire. The balance then pads the RAM to its
+# lead, which must be at least 45 ps at FF.
+set ram_lead_ps {WC 80.0 BC 55.0}
 set ram_room_ps 60.0
-set feed_master [$db findMaster BUFx4_ASAP7_75t_L]
-set ram_driver_master [$db findMaster BUFx4_ASAP7_75t_L]
+set feed_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set ram_driver_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set feeds {}
 
 proc feed_for {tap} {
@@ -388,19 +394,21 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # Balance at SS and FF, then again once the new buffers are legal. A BUFx2
-# ahead of a clock buffer adds about 21 ps at SS and 13 at FF. A sink may
-# overshoot its target by a quarter of that, which lets branches with long
-# wires, relatively slower at FF, still be padded at SS.
+# ahead of a clock buffer adds about 21 ps at SS and 13 at FF. Branches with
+# long wires are relatively slower at FF, and the FF target would leave them
+# a whole buffer early at SS. They may therefore pass the FF target by 5 ps.
+# A pass takes about a minute, and the passes stop once nothing is added.
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 set delay_step {WC 21.0 BC 13.0}
-set delay_slack 0.25
+set overshoot_ps {WC 2.0 BC 5.0}
 set delay_count 0
+set targets {}
 foreach clock [list $core_clock $register_clock] {
-  balance $clock 2
+  balance $clock 8
 }
 detailed_placement
 foreach clock [list $core_clock $register_clock] {
-  balance $clock 1
+  balance $clock 3
 }
 detailed_placement
 check_placement -verbose
