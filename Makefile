@@ -30,8 +30,8 @@ global_inputs := flow/global_place.tcl $(LOAD) $(SDC)
 place_inputs := flow/place.tcl $(LOAD) $(SDC)
 cts_inputs := flow/cts.tcl $(LOAD) $(SDC)
 groute_inputs := flow/global_route.tcl $(LOAD) $(SDC)
-droute_inputs := flow/detail_route.tcl $(LOAD)
-final_inputs := flow/finish.tcl $(LOAD)
+droute_inputs := flow/detail_route.tcl flow/fill.tcl $(LOAD)
+final_inputs := flow/finish.tcl flow/netlist.tcl flow/fill.tcl $(LOAD)
 clock_inputs := scripts/clock_report.tcl $(LOAD) $(SDC)
 
 .PHONY: all synth floorplan scan global place cts groute droute final clock-report ci-flow checks check-floorplan check-vt check-utilization clean-flow FORCE
@@ -98,6 +98,7 @@ $(BUILD)/droute/$(DESIGN).odb: $(BUILD)/droute.sum $(BUILD)/groute/$(DESIGN).odb
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final.sum $(BUILD)/droute/$(DESIGN).odb
 	@mkdir -p $(@D) && rm -f $@ $(@D)/$(DESIGN).def $(@D)/$(DESIGN).v
 	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/droute/$(DESIGN).odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/$(DESIGN).log
+	STAGE_DIR=$(@D) STAGE_INPUT=$@ $(OPENROAD) flow/netlist.tcl 2>&1 | tee $(@D)/netlist.log
 
 # GDS from the DEF and the kit's cell layouts. KLayout finds the LEF files
 # relative to the DEF's folder, so the technology file is written there. The

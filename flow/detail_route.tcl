@@ -5,6 +5,17 @@ read_constraints
 
 set top_layer [lindex $signal_layers end]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# Fillers and decaps go in before the router, which then keeps its wires and
+# vias clear of the decaps' M1 shapes.
+source flow/fill.tcl
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# The router's memory grows with its threads: at 8 threads it held 37 GB of
+# the machine's 47 halfway through its first pass over this block.
+set_thread_count [expr {min($threads, 6)}]
 detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
 
 # The kit has no antenna rules, so this finds nothing. It stays for a kit

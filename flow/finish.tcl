@@ -1,19 +1,31 @@
 # Fill, supply connections and the final views
 source flow/load.tcl
 
-# Every empty site gets a filler or decap, so the rows stay continuous. Each
-# threshold flavour needs fillers of its own implant.
-set fill_cells {}
-foreach vt $vt_flavours {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
+# Every empty site gets a filler or decap, so the rows stay continuous. The
+# detailed route stage has filled the rows already, so that the router saw the
+# decaps' metal; this places nothing unless a site was left empty.
+source flow/fill.tcl
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# Port bits read from a netlist with escaped scalar ports carry escaped
+# brackets. Named as bus bits, they are written back as the RTL's vector ports.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set bit [string map {"\\\[" "\[" "\\\]" "\]"} $name]
+  if {$bit eq $name} continue
+  if {[$block findNet $bit] ne "NULL" || [$block findBTerm $bit] ne "NULL"} {
+    error "port $name: the name $bit is taken"
+  }
+  set net [$bterm getNet]
+  $bterm rename $bit
+  if {[$net getName] eq $name} {
+    $net rename $bit
+  }
+}
+
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
-write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $stage_dir/$design.v
 report_design_area

@@ -1,0 +1,8 @@
+# Filler and decap cells for every empty site. Each threshold flavour needs
+# fillers of its own implant.
+set fill_cells {}
+foreach vt $vt_flavours {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
