@@ -11,6 +11,9 @@ SCAN_CHAINS = 16
 CLOCK_CHAINS = {"core_clk": 15, "reg_clk": 1}
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bdhoBDHO][0-9a-fA-FxXzZ_]+|\d+|\S")
+NAME = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*")
+CONSTANT = re.compile(r"\d+'[bdhoBDHO][0-9a-fA-FxXzZ_]+")
+BIT = re.compile(r"(.+)\[(\d+)\]")
 
 
 def fail(text):
@@ -46,14 +49,19 @@ def output_pins(model_files):
 class Netlist:
     def __init__(self, path):
         with open(path) as text:
-            tokens = TOKEN.findall(text.read())
+            self.tokens = TOKEN.findall(text.read())
         self.inputs = []
         self.outputs = []
+        self.ports = []
+        self.vectors = {}
+        self.escaped_bits = set()
         self.instances = {}
         self.aliases = []
-        self.parse(tokens)
+        self.parse()
+        del self.tokens
 
-    def parse(self, tokens):
+    def parse(self):
+        tokens = self.tokens
         index = 0
         count = len(tokens)
         modules = 0
@@ -64,29 +72,39 @@ class Netlist:
                 if modules > 1:
                     fail("the netlist holds more than one module; it must be flat")
                 while tokens[index] != ";":
+                    if tokens[index] in ("input", "output", "inout"):
+                        fail("ports declared in the module header are not read")
                     index += 1
                 index += 1
-            elif word in ("input", "output", "inout"):
+            elif word in ("input", "output", "inout", "wire"):
                 index += 1
+                if word != "wire" and tokens[index] == "wire":
+                    index += 1
+                span = None
+                if tokens[index] == "[":
+                    span, index = self.read_range(index)
                 names = []
                 while tokens[index] != ";":
-                    if tokens[index] == "[":
-                        fail(f"vector port declaration near {tokens[index - 1]}; ports must be bit-blasted")
                     if tokens[index] != ",":
+                        if not NAME.fullmatch(tokens[index]) or tokens[index] in ("reg", "logic", "signed", "tri"):
+                            fail(f"cannot read the {word} declaration near {tokens[index]}")
                         names.append(plain(tokens[index]))
                     index += 1
-                (self.inputs if word == "input" else self.outputs).extend(names)
                 index += 1
-            elif word == "wire":
-                while tokens[index] != ";":
-                    index += 1
-                index += 1
+                for name in names:
+                    if span:
+                        self.vectors[name] = span
+                    if word != "wire":
+                        self.declare(word, name, span)
             elif word == "assign":
-                target = plain(tokens[index + 1])
-                if tokens[index + 2] != "=" or tokens[index + 4] != ";":
+                target, index = self.reference(index + 1)
+                if tokens[index] != "=":
                     fail(f"assign to {target} is not a plain alias")
-                self.aliases.append((target, plain(tokens[index + 3])))
-                index += 5
+                source, index = self.reference(index + 1)
+                if tokens[index] != ";":
+                    fail(f"assign to {target} is not a plain alias")
+                self.aliases.append((target, source))
+                index += 1
             elif word == "endmodule":
                 index += 1
             else:
@@ -100,7 +118,7 @@ class Netlist:
                     if tokens[index] == ",":
                         index += 1
                         continue
-                    if tokens[index] != ".":
+                    if tokens[index] != "." or tokens[index + 2] != "(":
                         fail(f"positional connection in {name}")
                     pin = tokens[index + 1]
                     index += 3
@@ -108,14 +126,16 @@ class Netlist:
                     depth = 0
                     while True:
                         token = tokens[index]
-                        if token in "({":
+                        if token in ("(", "{"):
                             depth += 1
-                        elif token in ")}":
+                        elif token in (")", "}"):
                             if depth == 0:
                                 break
                             depth -= 1
                         elif token != ",":
-                            nets.append(plain(token))
+                            net, index = self.reference(index)
+                            nets.append(net)
+                            continue
                         index += 1
                     index += 1
                     pins[pin] = nets
@@ -123,6 +143,53 @@ class Netlist:
                 if tokens[index + 1] != ";":
                     fail(f"cannot read the end of {name}")
                 index += 2
+
+        # An escaped name such as \cmd_data[3] is a net of its own, apart from
+        # bit 3 of a vector cmd_data, but both read as cmd_data[3] here.
+        for name in self.escaped_bits:
+            found = BIT.fullmatch(name)
+            if found and found.group(1) in self.vectors:
+                fail(f"escaped net {name} and a bit of the vector {found.group(1)} share one name")
+
+    def read_range(self, index):
+        tokens = self.tokens
+        if not (tokens[index + 1].isdigit() and tokens[index + 2] == ":" and tokens[index + 3].isdigit()
+                and tokens[index + 4] == "]"):
+            fail(f"cannot read the range near {' '.join(tokens[index - 1:index + 5])}")
+        return (int(tokens[index + 1]), int(tokens[index + 3])), index + 5
+
+    def reference(self, index):
+        """One net: a scalar or escaped name, a bit of a vector, or a constant."""
+        tokens = self.tokens
+        word = tokens[index]
+        if CONSTANT.fullmatch(word):
+            return word, index + 1
+        if not NAME.fullmatch(word):
+            fail(f"cannot read the net at {' '.join(tokens[index - 2:index + 3])}")
+        name = plain(word)
+        if tokens[index + 1] == "[":
+            if name not in self.vectors:
+                fail(f"bit-select of {name}, which is not declared as a vector")
+            if not (tokens[index + 2].isdigit() and tokens[index + 3] == "]"):
+                fail(f"part-select or unreadable select of {name}")
+            bit = int(tokens[index + 2])
+            if not min(self.vectors[name]) <= bit <= max(self.vectors[name]):
+                fail(f"bit {bit} is outside the vector {name}")
+            return f"{name}[{bit}]", index + 4
+        if name in self.vectors:
+            fail(f"the vector {name} is connected whole; only single bits are read")
+        if word.startswith("\\") and name.endswith("]"):
+            self.escaped_bits.add(name)
+        return name, index + 1
+
+    def declare(self, direction, name, span):
+        """Vector ports are expanded to their bits, named base[i]."""
+        self.ports.append((direction, name, span))
+        if span:
+            bits = [f"{name}[{bit}]" for bit in range(min(span), max(span) + 1)]
+        else:
+            bits = [name]
+        (self.inputs if direction == "input" else self.outputs).extend(bits)
 
 
 def main():
@@ -319,7 +386,7 @@ def main():
         for number, length, inverted, _clock, _end in chains:
             table.write(f"{inverted:x}{length:08x}\n")
 
-    # Vector ports for the testbench around the bit-blasted netlist
+    # Vector ports for the testbench around the netlist
     write_shim(netlist, os.path.join(args.out, "rse_ports.v"))
 
     if problems:
@@ -331,24 +398,29 @@ def main():
 
 
 def write_shim(netlist, path):
+    """Vector ports pass through; escaped bit ports are gathered into vectors."""
     buses = {}
-    for direction, names in (("input", netlist.inputs), ("output", netlist.outputs)):
-        for name in names:
-            found = re.match(r"(\w+)\[(\d+)\]$", name)
-            base, bit = (found.group(1), int(found.group(2))) if found else (name, None)
-            entry = buses.setdefault(base, [direction, set()])
-            if bit is not None:
-                entry[1].add(bit)
+    for direction, name, span in netlist.ports:
+        found = None if span else re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base = found.group(1) if found else name
+        bit = int(found.group(2)) if found else None
+        if base in buses:
+            known_direction, _span, bits = buses[base]
+            if bit is None or bit in bits or not bits or direction != known_direction:
+                fail(f"port {base} is declared twice, in two forms or in two directions")
+        entry = buses.setdefault(base, [direction, span, set()])
+        if found:
+            entry[2].add(bit)
     with open(path, "w") as text:
         text.write("// generated by scripts/scan_chains.py: vector ports around the netlist\n")
         text.write("module rse_ports (\n")
         declarations = []
-        for base, (direction, bits) in buses.items():
-            width = f" [{max(bits)}:0]" if bits else ""
+        for base, (direction, span, bits) in buses.items():
+            width = f" [{span[0]}:{span[1]}]" if span else f" [{max(bits)}:0]" if bits else ""
             declarations.append(f"  {direction} wire{width} {base}")
         text.write(",\n".join(declarations) + "\n);\n\n  rse u_netlist (\n")
         connections = []
-        for base, (direction, bits) in buses.items():
+        for base, (direction, span, bits) in buses.items():
             if bits:
                 for bit in sorted(bits):
                     connections.append(f"    .\\{base}[{bit}] ({base}[{bit}])")

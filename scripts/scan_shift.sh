@@ -30,6 +30,7 @@ done
 trace=0
 python3 scripts/scan_chains.py $netlist --models "$kit/asap7sc7p5t_*.v" $kit/empty.v "$out/cells/*.v" \
   tb/models/fakeram_256x128.sv --out $out || trace=$?
+[[ -f $out/rse_ports.v ]] || { echo "scan-shift: netlist not read, no simulation"; exit 1; }
 
 # Shift simulation, run even when the trace found faults, so that each
 # verdict stands on its own
