@@ -71,8 +71,8 @@ set tie_cells {}
 set chain_number 0
 set lengths {}
 foreach chain $chains {
-  set in_port [$block findBTerm "scan_in\\\[$chain_number\\\]"]
-  set out_port [$block findBTerm "scan_out\\\[$chain_number\\\]"]
+  set in_port [$block findBTerm "scan_in\[$chain_number\]"]
+  set out_port [$block findBTerm "scan_out\[$chain_number\]"]
   set previous [$in_port getNet]
   # An unread input port comes without a net from the netlist.
   if {$previous eq "NULL"} {

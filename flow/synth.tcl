@@ -64,8 +64,31 @@ tee -o $out/units.rpt stat -liberty $ram_lib {*}$liberty_args -top $design
 yosys rename -enumerate -pattern cell_% t:*
 setattr -mod -unset keep_hierarchy
 flatten
-splitnets -ports
+
+# Ports stay vectors, because escaped scalar ports keep their escaped brackets
+# in OpenROAD. opt_clean would name a registered output bit after the flop's
+# own one-bit wire, and insbuf would then buffer it, so the outputs are
+# cleaned under private names.
+select -write $out/outputs.txt o:*
+set channel [open $out/outputs.txt]
+set outputs {}
+foreach line [split [string trim [read $channel]] \n] {
+  lappend outputs [lindex [split $line /] end]
+}
+close $channel
+file delete $out/outputs.txt
+if {[llength $outputs] == 0} {
+  error "no output ports on $design"
+}
+yosys cd $design
+foreach port $outputs {
+  yosys rename $port \$$port
+}
 opt_clean -purge
+foreach port $outputs {
+  yosys rename \$$port $port
+}
+yosys cd
 insbuf -buf {*}$port_buffer_cell
 tee -o $out/check.rpt check -assert -mapped
 tee -o $out/stat.rpt stat -liberty $ram_lib {*}$liberty_args

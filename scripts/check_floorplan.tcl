@@ -187,8 +187,13 @@ foreach inst [$block getInsts] {
 }
 set core_lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set net [[$block findBTerm "scan_in\\\[$chain\\\]"] getNet]
-  set out_port "scan_out\\\[$chain\\\]"
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set out_port "scan_out\[$chain\]"
+  if {$in_port eq "NULL" || [$block findBTerm $out_port] eq "NULL"} {
+    fail "chain $chain has no port scan_in\[$chain\] or $out_port"
+    continue
+  }
+  set net [$in_port getNet]
   if {$net eq "NULL"} {
     fail "scan_in\[$chain\] drives nothing"
     continue
