@@ -137,9 +137,10 @@ Budgets
      - serious
      - One balanced tree over every register, with a skew budget of 30 ps at
        SS and FF.
-     - Clock tree stage skew report (run r03): 38.3 ps at SS and 20.6 ps at
-       FF over 20,906 registers, port registers 38.3 and 17.2 ps. Met at FF,
-       missed by 8 ps at SS, and open. Sign-off clocks check not run yet.
+     - Clock tree stage skew report (run r04): 25.5 ps at SS and 26.6 ps at
+       FF over 20,906 registers, port registers 23.6 and 22.6 ps. Met at both
+       corners on placement parasitics. Run r03 had 38.3 ps at SS, before the
+       balance target was held fixed.
    * - B2
      - Horizontal routing over upright lane macros that block M1 to M4 over
        84 of 101 um leaves M6 alone for about 1,410 wires at one cut.
@@ -149,17 +150,17 @@ Budgets
        pairs, and every macro stands flush with the south edge, which leaves
        a continuous strip of rows along the north edge (see the second
        review's case 4 for why the leaf macros are not laid on their side).
-     - Global route of run r03: no overflow, 24.6% of tracks used, busiest
-       4 x 4 gcell tile at 90% of its tracks (congestion map in run r03).
+     - Global route of run r04: no overflow, 24.6% of tracks used, busiest
+       4 x 4 gcell tile at 89% of its tracks (congestion map in run r04).
    * - B3
      - An SRAM clock lead of 70 ps at SS is about 38 ps at FF, so an SLVT
        flip-flop wired to an SRAM input has no hold margin.
      - minor
      - The lead is at least 45 ps at FF, and flip-flops that drive SRAM
        inputs are not SLVT.
-     - RAM clock lead in the clock tree report of run r03: 47 to 69 ps at
-       FF on nine RAMs, 27 ps on lane 3's buffer (open). No SLVT cell is
-       used. Hold at FF on the SRAM input pins in sign-off not run yet.
+     - RAM clock lead in the clock tree report of run r04: 51.5 to 57.6 ps
+       at FF on all ten RAMs (lane 3's buffer had 27 ps in run r03). No SLVT
+       cell is used.
    * - B4
      - The node-beat bus from the fill unit to the first separator pair is
        about 230 um, not 170.

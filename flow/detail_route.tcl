@@ -13,9 +13,10 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# The router's memory grows with its threads: at 8 threads it held 37 GB of
-# the machine's 47 halfway through its first pass over this block.
-set_thread_count [expr {min($threads, 6)}]
+# The router's first pass is most of the flow's time. Its memory hardly
+# depends on the thread count (37 GB at 8 threads and at 6, halfway through
+# that pass), so it takes 12 threads and must run alone.
+set_thread_count 12
 detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
 
 # The kit has no antenna rules, so this finds nothing. It stays for a kit

@@ -59,3 +59,15 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - 145,897 instances
      - 19,145
      - r03_route.rst
+   * - r04
+     - 8a50bd4 (RTL), 3efe272 (flow)
+     - 4
+     - detailed route, first pass (not finished)
+     - +0.1 (clock tree -49.5)
+     - 0.0
+     - +8.0
+     - 0
+     - not run
+     - 343,101 components with fill, 138,970 nets
+     - 19,153
+     - r04_route.rst

@@ -11,32 +11,34 @@ fakeram_256x128 macros and is signed off as one flat block.
 
 ![Placed block after the clock tree and global route, cells coloured by unit](runs/r03_place.png)
 
-The frozen design after the clock tree and global route (run r03): lanes in
+The frozen design after the clock tree and global route (run r03, the same
+placement as r04): lanes in
 blues, fill unit green, merge teal, dispatcher orange, descent red, register
 file purple, macros grey. Cells that no unit owns (clock, delay and repair
 buffers) are light grey.
 
 **Status: not signed off.** The RTL is frozen (commit 8a50bd4) and its outline
-is fixed. The frozen design has been taken through the clock tree and global
-route with no overflow (run r03, flow of commit e30a7bc). Detailed routing,
-the GDS and the full sign-off run have not been completed yet.
+is fixed. The frozen design has been taken through a balanced clock tree and
+global route with no overflow and timing met on global-route parasitics (run
+r04, flow of commit 3efe272). Detailed routing, the GDS and the full sign-off
+run have not been completed yet.
 
 ## Targets and results
 
 | Target (the specification's) | Result | Source |
 |---|---|---|
-| core_clk 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | -0.9 ps after global route and repair, propagated clocks, global-route parasitics; not yet extracted | r03 |
-| hold at SS and FF | +7.1 ps at FF after global route | r03 |
-| clock skew within 30 ps at SS and FF, port registers included | 38.3 ps at SS (missed), 20.6 ps at FF; port registers 38.3 and 17.2 ps | r03, scripts/clock_report.tcl on the tree stage |
-| SRAM clock lead at least 45 ps at FF | 47 to 69 ps on nine RAMs; 27 ps on lane 3's buffer (missed) | r03 |
-| no global-route overflow | 0, 24.6% of tracks used | r03 |
+| core_clk 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | +0.1 ps after global route and repair, propagated clocks, global-route parasitics; not yet extracted | r04 |
+| hold at SS and FF | +8.0 ps at FF after global route | r04 |
+| clock skew within 30 ps at SS and FF, port registers included | 25.5 ps at SS, 26.6 ps at FF; port registers 23.6 and 22.6 ps; placement parasitics | r04, scripts/clock_report.tcl on the tree stage |
+| SRAM clock lead at least 45 ps at FF | 51.5 to 57.6 ps on all ten RAMs | r04 |
+| no global-route overflow | 0, 24.6% of tracks used | r04 |
 | one 4 KiB leaf per 128 cycles (bound 132) | 128 at read latency 100 and 250 | bench workload and latency250 |
 | one record per cycle (bound 95 per 100) | 99, and 99 after record-port stalls | bench workload and stalls |
 | at most 7 cycles per cached inner level | 4 (bench); 3 or 4 on 974 levels, worst 4 | bench workload; scripts/targets.sh |
 | eight separator compares and child select in one cycle | child register loaded at the first edge after the row leaves the macros on 1,061 selects, 0 wrong | scripts/targets.sh |
 | one 16-byte buffer word per cycle per lane | 0 skipped cycles; one lane alone wrote 12,288 words in 12,288 cycles | scripts/targets.sh |
 | no unknown control output after reset | 0 unknowns in 20,552 checks (Icarus, four-state) | scripts/four_state.sh |
-| scan shift through every chain | 16 chains (15 of 1,393 or 1,394 flops, one of 85) pass on the netlist after the clock tree and global route (nets renamed, see r03); the final netlist is not routed yet | scripts/scan_shift.sh, r03 |
+| scan shift through every chain | 16 chains (15 of 1,393 or 1,394 flops, one of 85) pass on netlists of the tree stage's database, with escaped and with vector ports; the final netlist is not routed yet | scripts/scan_shift.sh, r04 |
 | command and record ports 450 ps, AXI4 600 ps, registers 4.0 ns | in the constraints; met after global route | constraints/ |
 | SLVT at most 25% of cells | 0 (no SLVT library is loaded) | scripts/slvt_share.tcl |
 | 4:1 outline at 52% starting utilization | core 485.622 x 121.230 um, die 489.942 x 125.550 um, frozen | scripts/check_floorplan.tcl in make ci |
@@ -57,19 +59,20 @@ written and pass on the RTL and the placed netlist.
 
 Open:
 
-* Detailed routing, fill and the GDS of the frozen design (the scripts exist,
-  flow/detail_route.tcl and flow/finish.tcl, but no routed database has been
-  completed), and with them every layout, timing, power, IR drop, DRC and LVS
-  check of the full sign-off run.
-* Clock skew is 38.3 ps at SS against 30, and lane 3's buffer has a clock
-  lead of 27 ps at FF against 45 (run r03).
-* The databases of run r03 hold cells and nets of the same name (RAM clock
-  drivers and feeds), which broke the netlist for Icarus and for sign-off's
-  structure and crossings checks. flow/cts.tcl names those nets apart now,
-  so the next build reruns from the clock tree.
-* Detailed routing of r03 reached 50% of its first pass with 16,093
-  violations and about 37 GB of memory before the run was ended; its
-  result is not known.
+* Detailed routing, fill and the GDS of the frozen design, and with them
+  every layout, timing, power, IR drop, DRC and LVS check of the full sign-off
+  run. The detailed router's first pass over run r04 had reached 60% with
+  31,311 violations after an hour, at about 41 GB of memory, when this
+  version landed. It needs a machine with at least 48 GB (or swap) and runs
+  alone at 12 threads.
+* The sign-off gate-level simulation refused the netlists of runs up to r04,
+  whose ports were split into escaped bits. Synthesis keeps the RTL's vector
+  ports from commit 26823c5 (checked through global placement, same cells),
+  and the final stage names the ports of older databases as bus bits. In
+  trial runs with files.odb pointed at r04's tree stage, equiv, rtl,
+  structure, crossings and size passed, and after the final stage's steps on
+  that database gatesim passed all twelve runs on the final netlist (it
+  still fails on r04's synthesized netlist). These are not the full run.
 * LANES is 4. Three lanes would come nearer the plan's 50,000 instances, but
   at three lanes the record-bound phase gives 83 to 84 records per 100 cycles
   against 95 (run r01). The block is about 2.6 times the plan's size per lane.
