@@ -46,7 +46,7 @@ place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/clock.rpt
 groute: $(BUILD)/groute/$(DESIGN).odb $(BUILD)/groute/congestion.png
 droute: $(BUILD)/droute/$(DESIGN).odb
-final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/clock.rpt
+final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/clock.rpt $(BUILD)/final/routed.png
 
 # The sum is rewritten only when it changes, so its date marks the last change
 # of content.
@@ -118,6 +118,10 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/$(DESIGN).def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(@D)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
+
+# Routed layout picture
+$(BUILD)/final/routed.png: $(BUILD)/final/$(DESIGN).gds scripts/routed_picture.py
+	klayout -zz -r scripts/routed_picture.py -rd gds=$< -rd def=$(@D)/$(DESIGN).def -rd png=$@ | tee $(@D)/picture.log
 
 # Clock tree figures after the tree and on the final database. clock-report
 # holds the database of CLOCK_STAGE to the skew budget and the RAM lead.
