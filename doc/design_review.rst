@@ -137,7 +137,8 @@ Budgets
      - serious
      - One balanced tree over every register, with a skew budget of 30 ps at
        SS and FF.
-     - Clock tree stage skew report (run r04): 25.5 ps at SS and 26.6 ps at
+     - Clock tree stage skew report (run r04, repeated
+       exactly by run r05): 25.5 ps at SS and 26.6 ps at
        FF over 20,906 registers, port registers 23.6 and 22.6 ps. Met at both
        corners on placement parasitics. Run r03 had 38.3 ps at SS, before the
        balance target was held fixed.
@@ -150,7 +151,7 @@ Budgets
        pairs, and every macro stands flush with the south edge, which leaves
        a continuous strip of rows along the north edge (see the second
        review's case 4 for why the leaf macros are not laid on their side).
-     - Global route of run r04: no overflow, 24.6% of tracks used, busiest
+     - Global route of runs r04 and r05 (equal): no overflow, 24.6% of tracks used, busiest
        4 x 4 gcell tile at 89% of its tracks (congestion map in run r04).
    * - B3
      - An SRAM clock lead of 70 ps at SS is about 38 ps at FF, so an SLVT
@@ -158,7 +159,7 @@ Budgets
      - minor
      - The lead is at least 45 ps at FF, and flip-flops that drive SRAM
        inputs are not SLVT.
-     - RAM clock lead in the clock tree report of run r04: 51.5 to 57.6 ps
+     - RAM clock lead in the clock tree report of runs r04 and r05 (equal): 51.5 to 57.6 ps
        at FF on all ten RAMs (lane 3's buffer had 27 ps in run r03). No SLVT
        cell is used.
    * - B4

@@ -17,7 +17,10 @@ global_connect
 # depends on the thread count (37 GB at 8 threads and at 6, halfway through
 # that pass), so it takes 12 threads and must run alone.
 set_thread_count 12
-detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
+# The router reports its markers after every pass, not only at the end, so
+# that the kinds of violation that hold up convergence can be read while it
+# runs.
+detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 
 # The kit has no antenna rules, so this finds nothing. It stays for a kit
 # update that brings them.

@@ -71,3 +71,15 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - 343,101 components with fill, 138,970 nets
      - 19,153
      - r04_route.rst
+   * - r05
+     - 8a50bd4 (RTL), 13f984b (flow)
+     - 4
+     - detailed route, iteration 5 (stopped unfinished; 4,446 violations after iteration 4)
+     - +0.1 (clock tree -49.5)
+     - 0.0
+     - +8.0
+     - 0
+     - not run
+     - 343,101 components with fill, 138,970 nets
+     - 19,153
+     - r05_route.rst

@@ -18,20 +18,23 @@ file purple, macros grey. Cells that no unit owns (clock, delay and repair
 buffers) are light grey.
 
 **Status: not signed off.** The RTL is frozen (commit 8a50bd4) and its outline
-is fixed. The frozen design has been taken through a balanced clock tree and
-global route with no overflow and timing met on global-route parasitics (run
-r04, flow of commit 3efe272). Detailed routing, the GDS and the full sign-off
-run have not been completed yet.
+is fixed. Run r05 rebuilt the frozen design from an empty build folder with
+the flow of commit 13f984b and repeated run r04 exactly through the clock
+tree and global route: no overflow, and timing met on global-route
+parasitics. Its detailed route was stopped unfinished in its optimization
+iteration 5 (4,446 violations left after iteration 4, 3 hours 16 minutes into the stage), so no
+routed database or GDS exists yet and the full sign-off run has not been
+run.
 
 ## Targets and results
 
 | Target (the specification's) | Result | Source |
 |---|---|---|
-| core_clk 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | +0.1 ps after global route and repair, propagated clocks, global-route parasitics; not yet extracted | r04 |
-| hold at SS and FF | +8.0 ps at FF after global route | r04 |
-| clock skew within 30 ps at SS and FF, port registers included | 25.5 ps at SS, 26.6 ps at FF; port registers 23.6 and 22.6 ps; placement parasitics | r04, scripts/clock_report.tcl on the tree stage |
-| SRAM clock lead at least 45 ps at FF | 51.5 to 57.6 ps on all ten RAMs | r04 |
-| no global-route overflow | 0, 24.6% of tracks used | r04 |
+| core_clk 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | +0.1 ps after global route and repair, propagated clocks, global-route parasitics; not yet extracted | r04 and r05 (equal) |
+| hold at SS and FF | +8.0 ps at FF after global route | r04 and r05 (equal) |
+| clock skew within 30 ps at SS and FF, port registers included | 25.5 ps at SS, 26.6 ps at FF; port registers 23.6 and 22.6 ps; placement parasitics | r04 and r05 (equal), scripts/clock_report.tcl on the tree stage |
+| SRAM clock lead at least 45 ps at FF | 51.5 to 57.6 ps on all ten RAMs | r04 and r05 (equal) |
+| no global-route overflow | 0, 24.6% of tracks used | r04 and r05 (equal) |
 | one 4 KiB leaf per 128 cycles (bound 132) | 128 at read latency 100 and 250 | bench workload and latency250 |
 | one record per cycle (bound 95 per 100) | 99, and 99 after record-port stalls | bench workload and stalls |
 | at most 7 cycles per cached inner level | 4 (bench); 3 or 4 on 974 levels, worst 4 | bench workload; scripts/targets.sh |
@@ -61,10 +64,16 @@ Open:
 
 * Detailed routing, fill and the GDS of the frozen design, and with them
   every layout, timing, power, IR drop, DRC and LVS check of the full sign-off
-  run. The detailed router's first pass over run r04 had reached 60% with
-  31,311 violations after an hour, at about 41 GB of memory, when this
-  version landed. It needs a machine with at least 48 GB (or swap) and runs
-  alone at 12 threads.
+  run. In run r05 the detailed router took 45 GB of memory (the machine has
+  47 GB; it ran on a 24 GB swap file added by hand) and brought the
+  violations from 65,468 after iteration 0 to 4,446 after iteration 4, in
+  3 hours 16 minutes at 12 threads, before it was stopped. Why it converges
+  this slowly, and what the remaining violations are, is not yet known: the
+  stage now reports the markers after every pass.
+* The placed database fails the sign-off supply check on 18,006 pins of
+  buffers added after the last global_connect (trial run in r05). The detail
+  route stage connects them, which has not yet been checked on a routed
+  database.
 * The sign-off gate-level simulation refused the netlists of runs up to r04,
   whose ports were split into escaped bits. Synthesis keeps the RTL's vector
   ports from commit 26823c5 (checked through global placement, same cells),
