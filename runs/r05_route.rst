@@ -63,11 +63,14 @@ Iter.  Violations   Elapsed
 2      14,587       44 min 9 s
 3      6,531        31 min 28 s
 4      4,446        22 min 23 s
+5      3,567        19 min 37 s
+6      2,999        18 min 13 s
 =====  ===========  ============
 
-The count fell by 55% in iteration 3 and by 32% in iteration 4, so the
-router was still far from a clean route 3 hours 16 minutes into the stage, when
-iteration 5 began (22:30). The run was stopped in iteration 5, unfinished, because
+The count fell by 55% in iteration 3, then by 32%, 20% and 16% in
+iterations 4 to 6, so the router was still far from a clean route 3 hours
+54 minutes into the stage, when iteration 7 began (23:07). The run was
+stopped in iteration 7 (23:11), unfinished, because
 this version had to land before the time available for the run ran out; a stopped
 process writes no database, so no routed database, GDS or final netlist of
 r05 exists, and nothing of the full sign-off run was run on it.

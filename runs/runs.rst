@@ -74,7 +74,7 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
    * - r05
      - 8a50bd4 (RTL), 13f984b (flow)
      - 4
-     - detailed route, iteration 5 (stopped unfinished; 4,446 violations after iteration 4)
+     - detailed route, iteration 7 (stopped unfinished; 2,999 violations after iteration 6)
      - +0.1 (clock tree -49.5)
      - 0.0
      - +8.0

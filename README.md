@@ -22,7 +22,8 @@ is fixed. Run r05 rebuilt the frozen design from an empty build folder with
 the flow of commit 13f984b and repeated run r04 exactly through the clock
 tree and global route: no overflow, and timing met on global-route
 parasitics. Its detailed route was stopped unfinished in its optimization
-iteration 5 (4,446 violations left after iteration 4, 3 hours 16 minutes into the stage), so no
+iteration 7 (2,999 violations left after iteration 6, 3 hours 54 minutes into
+the stage), so no
 routed database or GDS exists yet and the full sign-off run has not been
 run.
 
@@ -66,8 +67,8 @@ Open:
   every layout, timing, power, IR drop, DRC and LVS check of the full sign-off
   run. In run r05 the detailed router took 45 GB of memory (the machine has
   47 GB; it ran on a 24 GB swap file added by hand) and brought the
-  violations from 65,468 after iteration 0 to 4,446 after iteration 4, in
-  3 hours 16 minutes at 12 threads, before it was stopped. Why it converges
+  violations from 65,468 after iteration 0 to 2,999 after iteration 6, in
+  3 hours 54 minutes at 12 threads, before it was stopped. Why it converges
   this slowly, and what the remaining violations are, is not yet known: the
   stage now reports the markers after every pass.
 * The placed database fails the sign-off supply check on 18,006 pins of
