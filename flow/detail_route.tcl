@@ -15,17 +15,21 @@ global_connect
 
 # The router's first pass is most of the flow's time. Its memory hardly
 # depends on the thread count (37 GB at 8 threads and at 6, halfway through
-# that pass), so it takes 12 threads and must run alone.
-set_thread_count 12
-# The router reports its markers after every pass, not only at the end, so
-# that the kinds of violation that hold up convergence can be read while it
-# runs.
-detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+# that pass), so it takes 14 threads and must run alone.
+set_thread_count 14
+
+# The router reports its markers after every pass, so that the kinds of
+# violation that hold up convergence can be read while it runs. It stops after
+# seven passes (about 3.5 hours at 14 threads), because at this size each pass
+# after the seventh clears only a few hundred markers in a quarter of an hour.
+# What it leaves stands in the marker report and in sign-off's routing and DRC
+# checks.
+detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 1 -droute_end_iter 7 -verbose 1
 
 # The kit has no antenna rules, so this finds nothing. It stays for a kit
 # update that brings them.
 if {[repair_antennas]} {
-  detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 7 -verbose 1
 }
 check_antennas -report_file $stage_dir/antenna.rpt
 
