@@ -20,16 +20,15 @@ set_thread_count 14
 
 # The router reports its markers after every pass, so that the kinds of
 # violation that hold up convergence can be read while it runs. It stops after
-# seven passes (about 3.5 hours at 14 threads), because at this size each pass
-# after the seventh clears only a few hundred markers in a quarter of an hour.
-# What it leaves stands in the marker report and in sign-off's routing and DRC
-# checks.
-detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 1 -droute_end_iter 7 -verbose 1
+# six passes, about three hours at 14 threads, so that the stage ends within a
+# working session. What it leaves stands in the marker report and in
+# sign-off's routing and DRC checks.
+detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 1 -droute_end_iter 6 -verbose 1
 
 # The kit has no antenna rules, so this finds nothing. It stays for a kit
 # update that brings them.
 if {[repair_antennas]} {
-  detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 7 -verbose 1
+  detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 6 -verbose 1
 }
 check_antennas -report_file $stage_dir/antenna.rpt
 

@@ -23,9 +23,12 @@ set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.20
 
-# Clock trunks take double width and spacing. Leaf nets, which end on the
-# register pins, keep the default rule.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# Clock trunks take double spacing. Leaf nets, which end on the register
+# pins, keep the default rule. The trunks keep the default width, because a
+# double-width wire is not in the width table of M4 to M7, and where it meets
+# a pin or via on M2 to M5 its outline is not a rectangle, which those layers
+# forbid. The detailed router could not clear those markers.
+create_ndr -name clock_trunk -width {*1} -spacing {*2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunks 0
 foreach net [$block getNets] {
