@@ -139,9 +139,11 @@ Budgets
        SS and FF.
      - Clock tree stage skew report (run r04, repeated
        exactly by run r05): 25.5 ps at SS and 26.6 ps at
-       FF over 20,906 registers, port registers 23.6 and 22.6 ps. Met at both
-       corners on placement parasitics. Run r03 had 38.3 ps at SS, before the
-       balance target was held fixed.
+       FF over 20,906 registers, port registers 23.6 and 22.6 ps, met on
+       placement parasitics. On the routed block of run r06 (extracted) the
+       spread is 56.9 ps at SS and 44.6 ps at FF, so the budget is missed
+       there and the tree needs balancing on routed parasitics. Sign-off's
+       port skew check passes (27.2 ps at SS against 55.6).
    * - B2
      - Horizontal routing over upright lane macros that block M1 to M4 over
        84 of 101 um leaves M6 alone for about 1,410 wires at one cut.
@@ -151,8 +153,9 @@ Budgets
        pairs, and every macro stands flush with the south edge, which leaves
        a continuous strip of rows along the north edge (see the second
        review's case 4 for why the leaf macros are not laid on their side).
-     - Global route of runs r04 and r05 (equal): no overflow, 24.6% of tracks used, busiest
+     - Global route of runs r04 to r06: no overflow, 24.6% of tracks used, busiest
        4 x 4 gcell tile at 89% of its tracks (congestion map in run r04).
+       Run r06 routed in detail with no open, short or marker at sign-off.
    * - B3
      - An SRAM clock lead of 70 ps at SS is about 38 ps at FF, so an SLVT
        flip-flop wired to an SRAM input has no hold margin.
@@ -160,8 +163,10 @@ Budgets
      - The lead is at least 45 ps at FF, and flip-flops that drive SRAM
        inputs are not SLVT.
      - RAM clock lead in the clock tree report of runs r04 and r05 (equal): 51.5 to 57.6 ps
-       at FF on all ten RAMs (lane 3's buffer had 27 ps in run r03). No SLVT
-       cell is used.
+       at FF on all ten RAMs (lane 3's buffer had 27 ps in run r03), and 47.6
+       to 64.2 ps on the routed block of run r06. No SLVT cell is used.
+       Sign-off timing of run r06: hold on the 1,380 RAM input pins is at
+       least +32.9 ps at FF.
    * - B4
      - The node-beat bus from the fill unit to the first separator pair is
        about 230 um, not 170.
@@ -170,7 +175,9 @@ Budgets
        budget.
      - Node-install paths in the placed timing report. No node-install path
        is among the ten worst core_clk paths after global route in run r03,
-       where the worst is inside lane 1 (-0.9 ps).
+       where the worst is inside lane 1 (-0.9 ps). Sign-off timing of run
+       r06 (extracted, SS): the paths from the fill unit into the cache's
+       beat registers have at least +314.9 ps of slack.
    * - B5
      - The unit table and the flip-flop count disagree.
      - minor

@@ -20,8 +20,8 @@ set_thread_count 14
 
 # The router reports its markers after every pass, so that the kinds of
 # violation that hold up convergence can be read while it runs. It stops after
-# six passes, about three hours at 14 threads, so that the stage ends within a
-# working session. What it leaves stands in the marker report and in
+# pass 6 (seven passes, about two hours at 14 threads), so that the stage ends
+# within a working session. What it leaves stands in the marker report and in
 # sign-off's routing and DRC checks.
 detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 1 -droute_end_iter 6 -verbose 1
 

@@ -83,3 +83,15 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - 343,101 components with fill, 138,970 nets
      - 19,153
      - r05_route.rst
+   * - r06
+     - 8a50bd4 (RTL), fbeacfe (flow)
+     - 4
+     - GDS and full sign-off (FAIL on setup at SS and slew, pending); router left 1 marker, sign-off's routing and DRC checks 0
+     - -22.2 at sign-off (flow +0.0 after global route)
+     - -155.5 at sign-off (42 endpoints)
+     - +1.6 at sign-off
+     - 0
+     - 0 (DRC deck), 0 routing markers
+     - 139,675 cells, 343,800 components with fill
+     - 19,006
+     - r06_route.rst
