@@ -175,7 +175,13 @@ check passed: lock, design, bench, coverage, mutants, gatesim, size, equiv,
 rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc,
 lvs, corners, parasitics, clocks, sdc, constrained, exceptions and goals. The
 run wrote its figures to runs/signoff.csv. The failing items stand in
-signoff/pending with their figures and causes.
+signoff/pending with their figures and causes. With those rows, a run
+restricted to the two checks (``--only slack,electrical``) gave::
+
+    OPEN  electrical   8 of 13 items passed, 451 s
+    OPEN  slack        35 of 36 items passed, 453 s
+
+The whole run was not repeated with the rows in place.
 
 ==========================  ===================================
 Figure                      r06, sign-off
