@@ -181,7 +181,10 @@ restricted to the two checks (``--only slack,electrical``) gave::
     OPEN  electrical   8 of 13 items passed, 451 s
     OPEN  slack        35 of 36 items passed, 453 s
 
-The whole run was not repeated with the rows in place.
+The whole run was then repeated with the rows in place (``--record -j 8``,
+34 minutes, beside a CI run) and gave the same figures and::
+
+    SIGNOFF OPEN rse (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ==========================  ===================================
 Figure                      r06, sign-off

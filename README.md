@@ -21,6 +21,7 @@ parasitics: 26 checks pass, among them routing, DRC, LVS, grid, power, IR
 drop, clocks, gate-level simulation and equivalence. Two fail and stand in
 signoff/pending: setup at SS misses by 22.2 ps on 42 endpoints, and 40 pins
 break the slew limit at SS (14 at FF), while 14 input ports have no buffer.
+With those rows the whole run ends SIGNOFF OPEN.
 
 ## Targets and results
 
