@@ -452,12 +452,12 @@ start after it.
 Clocks, resets and modes
 ========================
 
-==========  ===========  ============  =====================================
-Clock       Port         func          shift
-==========  ===========  ============  =====================================
-core_clk    core_clk     1.111 ns      10 ns
-reg_clk     reg_clk      10 ns, asynchronous to core_clk  10 ns
-==========  ===========  ============  =====================================
+==========  ===========  ==================================  ========
+Clock       Port         func                                shift
+==========  ===========  ==================================  ========
+core_clk    core_clk     1.111 ns                            10 ns
+reg_clk     reg_clk      10 ns, asynchronous to core_clk     10 ns
+==========  ===========  ==================================  ========
 
 The modes are func (scan_en and scan_mode at 0) and shift (both at 1). Setup
 uncertainty is 33 ps and hold uncertainty 8 ps in both. Every functional
@@ -588,3 +588,12 @@ of set read latency. Its workload run prints:
   without contention, measured at the ports as the growth of the time from
   command acceptance to the first leaf burst request from one root level to
   the next, with every node cached (bound 7).
+
+The descent's clock request (``clk_req`` of rse_descent, the enable of its
+gate) must be low from the third consecutive cycle in which the descent is
+idle, that is with the core reset released, scan off, no accepted request
+awaiting its response, and the request, response, invalidate and node read
+valids all low. No port shows a gate left open, so mutant 97 of the sign-off
+mutation run (that request stuck at 1) survives there and costs only power.
+The project's own target check (``scripts/targets.sh``) reads the request
+inside the design, holds it to this rule, and was seen to fail on that mutant.

@@ -81,3 +81,9 @@ min = 95
 [[goal]]
 figure = "bench_level_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: 4:1 at 52% starting utilization of the frozen
+# netlist (core 485.622 x 121.230 um, die 489.942 x 125.550 um)
+[[goal]]
+figure = "die_area_um2"
+max = 61513

@@ -643,6 +643,50 @@ module rse_own_tb;
   end
 
   // ------------------------------------------------------------------
+  // Descent clock gate
+  // ------------------------------------------------------------------
+
+  // The enable must be low from the third idle cycle of the descent on. No
+  // port shows a gate left open, so sign-off's bench cannot see it, and the
+  // check is made here. Idle means the core out of reset, scan off, no
+  // request accepted and still unanswered, and the request, response,
+  // invalidate and node read valids all low.
+  int gate_outstanding = 0;
+  int gate_idle = 0;
+  int gate_checks = 0;
+  int gate_open = 0;
+
+  always @(negedge core_clk) begin
+    if (!checking || dut.core_rst_n_sync !== 1'b1 || dut.scan_en !== 1'b0 || dut.scan_mode !== 1'b0) begin
+      gate_outstanding = 0;
+      gate_idle = 0;
+    end else begin
+      if (dut.u_descent.req_valid === 1'b1 && dut.u_descent.req_ready === 1'b1)
+        gate_outstanding++;
+      if (dut.u_descent.resp_valid === 1'b1)
+        gate_outstanding--;
+
+      if (gate_outstanding == 0 && dut.u_descent.req_valid === 1'b0 && dut.u_descent.resp_valid === 1'b0
+          && dut.u_descent.cache_invalidate === 1'b0 && dut.u_descent.node_ar_valid === 1'b0
+          && dut.u_descent.node_r_valid === 1'b0)
+        gate_idle++;
+      else
+        gate_idle = 0;
+
+      if (gate_idle >= 3) begin
+        gate_checks++;
+        if (dut.u_descent.clk_req !== 1'b0) begin
+          gate_open++;
+          failures++;
+          if (gate_open <= 5)
+            $display("FAIL: descent clock enable %b in idle cycle %0d at %0.3f ns (core cycle %0d)",
+                     dut.u_descent.clk_req, gate_idle, $realtime, core_cycle());
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Tests
   // ------------------------------------------------------------------
 
@@ -832,6 +876,14 @@ module rse_own_tb;
     $display("FIGURE cached_level_cycles %0d", level_cycles_worst);
     if (levels_cached == 0 || level_cycles_worst > 7 || level_cycles_worst < 1) begin
       $display("MISS: %0d cached levels, the longest %0d cycles", levels_cached, level_cycles_worst);
+      pass = 1'b0;
+    end
+
+    // Descent gate closed when idle
+    $display("descent clock gate: %0d idle cycles checked from the third on, %0d with the enable high", gate_checks,
+             gate_open);
+    if (gate_checks == 0 || gate_open > 0) begin
+      $display("MISS: the descent's clock enable was not low from its third idle cycle on");
       pass = 1'b0;
     end
 

@@ -101,7 +101,8 @@ Open (signoff/pending lists the sign-off items):
   the record-bound phase misses (run r01), so the three-lane configuration
   is not usable as it stands.
 * One mutant survives: the descent's clock request forced on, which changes
-  no port (the gate only saves power).
+  no port (the gate only saves power). The own target check holds that
+  request low from the third idle cycle and fails on this mutant.
 * The kit-update ECO has not been routed or signed off, and the hand-off
   views have been built only from the r06 database. The timing models
   leave out the SDC's derates (write_timing_model does not apply them).
