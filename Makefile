@@ -31,12 +31,11 @@ place_inputs := flow/place.tcl $(LOAD) $(SDC)
 cts_inputs := flow/cts.tcl $(LOAD) $(SDC)
 groute_inputs := flow/global_route.tcl $(LOAD) $(SDC)
 droute_inputs := flow/detail_route.tcl flow/fill.tcl $(LOAD)
-repair_inputs := flow/route_repair.tcl flow/extract.tcl $(LOAD) $(SDC)
-reroute_inputs := flow/reroute.tcl flow/extract.tcl flow/fill.tcl $(LOAD) $(SDC)
+repair_inputs := flow/route_repair.tcl flow/eco_route.tcl flow/extract.tcl flow/fill.tcl $(LOAD) $(SDC)
 final_inputs := flow/finish.tcl flow/netlist.tcl flow/fill.tcl $(LOAD)
 clock_inputs := scripts/clock_report.tcl flow/extract.tcl $(LOAD) $(SDC)
 
-.PHONY: all synth floorplan scan global place cts groute droute repair reroute final clock-report ci-flow checks check-floorplan check-vt check-utilization clean-flow FORCE
+.PHONY: all synth floorplan scan global place cts groute droute repair final clock-report ci-flow checks check-floorplan check-vt check-utilization clean-flow FORCE
 
 all: final
 
@@ -49,7 +48,6 @@ cts: $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/clock.rpt
 groute: $(BUILD)/groute/$(DESIGN).odb $(BUILD)/groute/congestion.png
 droute: $(BUILD)/droute/$(DESIGN).odb
 repair: $(BUILD)/repair/$(DESIGN).odb
-reroute: $(BUILD)/reroute/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/clock.rpt $(BUILD)/final/routed.png
 
 # The sum is rewritten only when it changes, so its date marks the last change
@@ -94,26 +92,28 @@ $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute.sum $(BUILD)/cts/$(DESIGN).odb
 $(BUILD)/groute/congestion.png: $(BUILD)/groute/$(DESIGN).odb scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(@D)/$(DESIGN).guide $@ $$(cat $(@D)/dbu) | tee $(@D)/congestion_map.log
 
+# The detailed router takes about 48 GB on this block, whatever the thread
+# count, the fill or the number of nets it routes (run r08), so the stages that
+# run it first check the free memory and swap.
+ROUTER_GIB := 50
+
 $(BUILD)/droute/$(DESIGN).odb: $(BUILD)/droute.sum $(BUILD)/groute/$(DESIGN).odb
 	@mkdir -p $(@D) && rm -f $@
+	scripts/check_memory.sh $(ROUTER_GIB)
 	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/groute/$(DESIGN).odb $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(@D)/$(DESIGN).log
 
-# Slew, setup and hold repaired on extracted parasitics and the ports
-# buffered, then the repaired placement routed again from global route. The
-# final stage still takes the detailed route stage's database, because this
-# path has not yet been run to its end (run r07).
+# Ports buffered, and slew, setup and hold repaired on extracted parasitics.
+# The nets whose pins changed or moved are routed again, and every other net
+# keeps its wires.
 $(BUILD)/repair/$(DESIGN).odb: $(BUILD)/repair.sum $(BUILD)/droute/$(DESIGN).odb
 	@mkdir -p $(@D) && rm -f $@
+	scripts/check_memory.sh $(ROUTER_GIB)
 	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/droute/$(DESIGN).odb $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(@D)/$(DESIGN).log
 
-$(BUILD)/reroute/$(DESIGN).odb: $(BUILD)/reroute.sum $(BUILD)/repair/$(DESIGN).odb
-	@mkdir -p $(@D) && rm -f $@
-	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/repair/$(DESIGN).odb $(OPENROAD) flow/reroute.tcl 2>&1 | tee $(@D)/$(DESIGN).log
-
 # The final stage also writes the DEF and the netlist beside its database.
-$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final.sum $(BUILD)/droute/$(DESIGN).odb
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final.sum $(BUILD)/repair/$(DESIGN).odb
 	@mkdir -p $(@D) && rm -f $@ $(@D)/$(DESIGN).def $(@D)/$(DESIGN).v
-	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/droute/$(DESIGN).odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/$(DESIGN).log
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/repair/$(DESIGN).odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/$(DESIGN).log
 	STAGE_DIR=$(@D) STAGE_INPUT=$@ $(OPENROAD) flow/netlist.tcl 2>&1 | tee $(@D)/netlist.log
 
 # GDS from the DEF and the kit's cell layouts. KLayout finds the LEF files

@@ -5,8 +5,7 @@ KIT := $(BUILD)/kit
 ECO := $(BUILD)/eco
 kit_inputs := scripts/banned_cells.py scripts/scale_rc.py $(PLATFORM_DIR)/rcx_patterns.rules \
 	$(PLATFORM_DIR)/setRC.tcl $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*.lib*)
-eco_edit_inputs := flow/eco.tcl flow/extract.tcl $(LOAD) $(SDC)
-eco_route_inputs := $(reroute_inputs)
+eco_edit_inputs := flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fill.tcl $(LOAD) $(SDC)
 eco_final_inputs := $(final_inputs)
 
 .PHONY: kit eco eco-check eco-signoff
@@ -24,25 +23,20 @@ $(KIT)/rcx_patterns.rules $(KIT)/layer_rc.tcl &: $(BUILD)/kit.sum
 	python3 scripts/scale_rc.py --platform $(PLATFORM_DIR) --rules $(KIT)/rcx_patterns.rules \
 	  --layer-rc $(KIT)/layer_rc.tcl | tee $(@D)/scale_rc.log
 
-# Banned cells replaced and timing repaired under the raised capacitance. The
-# stage writes the ECO report and leaves the placement without signal wires.
+# Banned cells replaced and timing repaired under the raised capacitance,
+# and the changed nets routed again. The stage writes the ECO report.
 $(BUILD)/eco_edit/$(DESIGN).odb: $(BUILD)/eco_edit.sum $(BUILD)/final/$(DESIGN).odb $(KIT)/banned_cells.txt \
   $(KIT)/rcx_patterns.rules $(KIT)/layer_rc.tcl
 	@mkdir -p $(@D) && rm -f $@ $(@D)/eco_report.csv $(@D)/eco_summary.txt
+	scripts/check_memory.sh $(ROUTER_GIB)
 	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb ECO_BANNED=$(KIT)/banned_cells.txt \
 	  ECO_LAYER_RC=$(KIT)/layer_rc.tcl ECO_RULES=$(KIT)/rcx_patterns.rules \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/$(DESIGN).log
 
-# Global and detailed route as after the routed-database repair. Its own
-# timing report is on the kit's rules, not the raised ones.
-$(BUILD)/eco_route/$(DESIGN).odb: $(BUILD)/eco_route.sum $(BUILD)/eco_edit/$(DESIGN).odb
-	@mkdir -p $(@D) && rm -f $@
-	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/eco_edit/$(DESIGN).odb $(OPENROAD) flow/reroute.tcl 2>&1 | tee $(@D)/$(DESIGN).log
-
 # DEF, netlist and GDS, as in the final stage
-$(ECO)/$(DESIGN).odb: $(BUILD)/eco_final.sum $(BUILD)/eco_route/$(DESIGN).odb
+$(ECO)/$(DESIGN).odb: $(BUILD)/eco_final.sum $(BUILD)/eco_edit/$(DESIGN).odb
 	@mkdir -p $(@D) && rm -f $@ $(@D)/$(DESIGN).def $(@D)/$(DESIGN).v
-	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/eco_route/$(DESIGN).odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/$(DESIGN).log
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/eco_edit/$(DESIGN).odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/$(DESIGN).log
 	STAGE_DIR=$(@D) STAGE_INPUT=$@ $(OPENROAD) flow/netlist.tcl 2>&1 | tee $(@D)/netlist.log
 
 $(ECO)/$(DESIGN).gds: $(ECO)/$(DESIGN).odb

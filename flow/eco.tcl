@@ -15,6 +15,7 @@ source $::env(ECO_LAYER_RC)
 set_wire_rc -clock -layer $clock_wire_layer
 set extraction_rules $::env(ECO_RULES)
 source flow/extract.tcl
+source flow/eco_route.tcl
 
 # Banned cells
 set banned [dict create]
@@ -76,7 +77,13 @@ proc report_state {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# The port budgets' reference register is picked again on the extracted
+# wires, and the SPEF read again after the constraints.
 extract $stage_dir/routed.spef
+read_constraints
+foreach corner $corner_names {
+  read_spef -corner $corner $stage_dir/routed.spef
+}
 file delete $stage_dir/routed.spef
 report_state "routed, raised capacitance"
 report_checks -path_delay max -scenes WC -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/setup_before.rpt
@@ -85,25 +92,14 @@ report_checks -path_delay min -scenes BC -group_path_count 5 -format full_clock_
 set banned_before [banned_instances]
 puts "banned instances before the ECO: [count_by_cell $banned_before]"
 
-# Placement before the edits. Fill is left out of the record, as the next
-# stage places it again.
-remove_fillers
-set before [dict create]
+# Placement before the edits, with the fill taken out
+eco_begin
+lassign $eco_before before pins_before
 set macros [dict create]
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  dict set before [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[$master isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
     dict set macros [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
   }
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  dict set pins_before [$net getName] [lsort $pins]
 }
 
 # A replacement keeps the replaced cell's threshold flavour where the flow
@@ -301,37 +297,24 @@ dict for {master_name insts} $banned_before {
 # Slew and capacitance first, then setup at SS and hold at FF, as in the
 # routed-database repair. The reset bypass nets are constant in function,
 # so they are repaired with scan_mode free.
-set slew_margin 5
+set slew_margin 10
 set utilization_percent [expr {100 * $max_utilization}]
 repair_design -slew_margin $slew_margin -max_utilization $utilization_percent
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $slew_margin -max_utilization $utilization_percent
 set_case_analysis 0 [get_ports scan_mode]
 
-# The margins cover the change of every wire in the new route, as in the
-# routed-database repair.
-set eco_setup_margin_ps 25
+# The setup margin covers the wires of the changed nets, which are routed
+# after the repair. Setup is mended without new nets, as in the repair
+# stage.
+set eco_setup_margin_ps 15
 set eco_hold_margin_ps 6
-repair_timing -setup -setup_margin $eco_setup_margin_ps -max_utilization $utilization_percent -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin_ps -max_utilization $utilization_percent -repair_tns 100 \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $utilization_percent
 report_state "repaired, before legalizing"
 
-# Only new and resized cells move. The rest are locked while the rows are
-# legalized, and placed again afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize
 
 # Macros are frozen.
 dict for {name place} $macros {
@@ -392,41 +375,16 @@ foreach row [lsort -index 1 $rows] {
 }
 close $channel
 
-# Nets whose pins changed or moved
-set touched 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set pins {}
-  set moved 0
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  if {[dict exists $pins_before $name] && [lsort $pins] eq [dict get $pins_before $name]} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed [[$iterm getInst] getName]]} {
-        set moved 1
-        break
-      }
-    }
-    if {!$moved} continue
-  }
-  incr touched
-}
+# The changed nets are routed again, and the fill goes back.
+set touched [llength [eco_changed_nets]]
+eco_route $stage_dir 14 4 3
+source flow/fill.tcl
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
 
-# Every signal wire goes, and the next stage routes the new placement from
-# global route, as after the routed-database repair. An incremental detailed
-# route of the changed nets alone stopped in its first pass with 1.87 million
-# markers (run r07).
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-}
+extract $stage_dir/$design.spef
+report_state "routed again, raised capacitance"
 
 # Summary beside the report
 set banned_after [banned_instances]
@@ -437,8 +395,7 @@ set summary [list \
 dict for {kind count} $counts {
   lappend summary "  $kind: $count"
 }
-lappend summary "Nets whose pins changed or moved: $touched"
-lappend summary "Nets whose wires were removed for the new route: $cleared"
+lappend summary "Nets whose pins changed or moved, routed again: $touched"
 dict for {label values} $figures {
   lappend summary "Timing $label: [join [lmap {key value} $values {string cat $key " " $value}] {, }]"
 }

@@ -9,6 +9,7 @@ set top_layer [lindex $signal_layers end]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 source flow/extract.tcl
+source flow/eco_route.tcl
 
 proc report_stage {label} {
   puts "== $label"
@@ -18,18 +19,18 @@ proc report_stage {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick again once the wires are extracted. The SPEF is
+# read again after them, as the loads are set there.
 extract $stage_dir/routed.spef
+read_constraints
+foreach corner $corner_names {
+  read_spef -corner $corner $stage_dir/routed.spef
+}
 report_stage "routed, extracted"
 report_checks -path_delay max -corner WC -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/setup_before.rpt
 
-remove_fillers
-
-# Masters before the edits. Only new and resized cells move when the rows are
-# legalized.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+eco_begin
 
 # Every port that switches gets a buffer at its pin: an input whose net
 # reaches more than buffers and inverters, and an output driven straight from
@@ -90,50 +91,35 @@ puts "buffers at $inputs input and $outputs output ports"
 # Slew and capacitance first, then setup at SS and hold at FF. The reset
 # bypass nets are constant in function, so they are repaired with scan_mode
 # free, as at global route.
-set slew_margin 5
+set slew_margin 10
 repair_design -slew_margin $slew_margin -max_utilization [expr {100 * $max_utilization}]
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $slew_margin -max_utilization [expr {100 * $max_utilization}]
 set_case_analysis 0 [get_ports scan_mode]
 
-# The margins cover the change of every wire in the new route.
-set eco_setup_margin_ps 25
+# The setup margin covers the raised wire capacitance of the kit update. A
+# net that the repair creates has no parasitics until it is routed, so setup
+# is mended by sizing, threshold swaps and pin swaps alone: a cloned gate's
+# new net cost 97 ps once routed (run r08).
+set eco_setup_margin_ps 40
 set eco_hold_margin_ps 6
-repair_timing -setup -setup_margin $eco_setup_margin_ps -max_utilization [expr {100 * $max_utilization}] -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin_ps -max_utilization [expr {100 * $max_utilization}] -repair_tns 100 \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization [expr {100 * $max_utilization}]
 report_stage "repaired, before legalizing"
 
-# The unchanged cells are locked while the rows are legalized, and placed
-# again afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_legalize
+eco_route $stage_dir 14 4 3
+
+source flow/fill.tcl
+filler_placement $fill_cells
 check_placement -verbose
-
-# Signal wires go, and the next stage routes the repaired placement again.
-# The router's incremental mode, which keeps the wires of unchanged nets,
-# did not serve here: on this block its first pass grew to all of the
-# machine's memory by a fifth of the way (run r07).
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-}
-puts "wires of $cleared nets removed"
-
+global_connect
 write_db $stage_dir/$design.odb
+
+extract $stage_dir/$design.spef
+report_stage "routed again, extracted"
+report_checks -path_delay max -corner WC -group_path_count 10 -format full_clock_expanded -digits 1 > $stage_dir/setup.rpt
+report_checks -path_delay min -corner BC -group_path_count 10 -format full_clock_expanded -digits 1 > $stage_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
 report_design_area

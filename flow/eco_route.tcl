@@ -1,0 +1,278 @@
+# Routing of a change on a routed database. Only the nets whose pins changed
+# or moved lose their wires; every other net keeps its route.
+
+# Cell and place of every instance, and the pins of every signal net
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins [$net getName] [net_pins $net]
+  }
+  return [list $cells $pins]
+}
+
+proc net_pins {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+
+# Fill out, incremental global route open, snapshot taken. The global
+# route takes the global route stage's layer adjustments.
+proc eco_begin {} {
+  remove_fillers
+  set_global_routing_layer_adjustment M2 0.30
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4 0.25
+  set_global_routing_layer_adjustment M5 0.20
+  set_global_routing_layer_adjustment M6 0.10
+  set_global_routing_layer_adjustment M7 0.20
+  global_route -start_incremental
+  set ::eco_before [eco_snapshot]
+}
+
+# Legal rows with every unchanged cell locked. Only new, resized and
+# replaced cells move.
+proc eco_legalize {} {
+  set block [ord::get_db_block]
+  lassign $::eco_before cells pins
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} continue
+    if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Nets whose pins changed or whose cells moved or changed master
+proc eco_changed_nets {} {
+  set block [ord::get_db_block]
+  lassign $::eco_before cells pins
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $changed $name]} continue
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+      dict set changed $name $net
+    }
+  }
+  return [dict values $changed]
+}
+
+proc destroy_wires {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    return 1
+  }
+  return 0
+}
+
+# A held net keeps its wires through the router as special wiring, which the
+# router takes as fixed metal and never rips up. Its own wire is detached
+# meanwhile, and its guides go, so that the router sees only the changed
+# nets. Routing the whole block again with every wire in place grew to 44 GB
+# and 1.8 million markers in the first pass.
+proc hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  odb::dbWirePathItr_begin $itr $wire
+  while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+    while {[odb::dbWirePathItr_getNextShape $itr $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[odb::dbShape_isVia $shape]} {
+        lassign [odb::dbShape_getViaXY $shape] x y
+        set via [odb::dbShape_getTechVia $shape]
+        if {$via eq "NULL"} {
+          set via [odb::dbShape_getVia $shape]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [odb::dbWirePathShape_layer_get $path_shape] \
+          [odb::dbShape_xMin $shape] [odb::dbShape_yMin $shape] [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape] NONE
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $itr
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  $net clearGuides
+  odb::dbWire_detach $wire
+  $net setSpecial
+  return [list $wire $guides]
+}
+
+proc release_net {net held} {
+  lassign $held wire guides
+  $net destroySWires
+  $net clearSpecial
+  odb::dbWire_attach $wire $net
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+}
+
+# The pin access that the last route stored is cleared, and the router
+# computes it again. Left in place, it made the router crash while writing
+# its access points back (run r08).
+proc clear_pin_access {} {
+  set indices [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set indices [[$inst getMaster] getName] [$inst getPinAccessIdx] 1
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  dict for {name found} $indices {
+    set master [[ord::get_db] findMaster $name]
+    foreach index [dict keys $found] {
+      if {$index >= 0} {
+        $master clearPinAccess $index
+      }
+    }
+  }
+}
+
+# Nets named in the router's marker report
+proc marker_nets {report} {
+  set names [dict create]
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set names [string map {"\\" ""} $name] 1
+    }
+  }
+  close $channel
+  return [dict keys $names]
+}
+
+# The router, run again after a DRT-1231 stop on a held net, which is then
+# released and loses its wires
+proc route_held {stage_dir attempts held_name} {
+  upvar $held_name held
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    set log $stage_dir/droute_attempt_$attempt.log
+    set failed [catch {
+      tee -file $log "detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 6 -verbose 1"
+    } message]
+    if {!$failed} {
+      return
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+      error "detailed_route stopped: $message"
+    }
+    set pin_name [string map {"\\" ""} $pin_name]
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 on $pin_name, whose instance is not in the block"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    if {![dict exists $held [$net getName]]} {
+      error "DRT-1231 on $pin_name of the routed net [$net getName]"
+    }
+    puts "ECO route: attempt $attempt stopped on $pin_name, net [$net getName] is routed again"
+    release_net $net [dict get $held [$net getName]]
+    dict unset held [$net getName]
+    destroy_wires $net
+  }
+  error "the router stopped on pins without access points in $attempts attempts"
+}
+
+# The changed nets lose their wires and are routed with every other net
+# held. The router cannot move a held net, so a marker that it leaves against
+# one is cleared in a further round, in which the nets of every marker lose
+# their wires and are routed with the rest held.
+proc eco_route {stage_dir threads attempts rounds} {
+  set block [ord::get_db_block]
+  set changed [eco_changed_nets]
+  set cleared 0
+  foreach net $changed {
+    incr cleared [destroy_wires $net]
+  }
+  puts "ECO route: [llength $changed] changed nets, $cleared of them had wires"
+  global_route -end_incremental -congestion_report_file $stage_dir/overflow_eco.rpt
+
+  set routed [dict create]
+  foreach net $changed {
+    dict set routed [$net getName] 1
+  }
+  set held [dict create]
+  set_thread_count $threads
+  for {set round 1} {$round <= $rounds} {incr round} {
+    foreach net [$block getNets] {
+      if {[dict exists $routed [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      dict set held [$net getName] [hold_net $net]
+    }
+    puts "ECO route: round $round, [dict size $routed] nets to route, [dict size $held] held as special wiring"
+    clear_pin_access
+    route_held $stage_dir $attempts held
+    file copy -force $stage_dir/drc.rpt $stage_dir/drc_round_$round.rpt
+
+    set names [marker_nets $stage_dir/drc.rpt]
+    if {[llength $names] == 0 || $round == $rounds} {
+      puts "ECO route: round $round leaves markers on [llength $names] nets"
+      break
+    }
+    set routed [dict create]
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || ([$net isSpecial] && ![dict exists $held $name])} continue
+      if {[dict exists $held $name]} {
+        release_net $net [dict get $held $name]
+        dict unset held $name
+      }
+      destroy_wires $net
+      dict set routed $name 1
+    }
+    puts "ECO route: round $round leaves markers on [llength $names] nets, routed again"
+  }
+
+  dict for {name entry} $held {
+    release_net [$block findNet $name] $entry
+  }
+}
