@@ -377,7 +377,7 @@ close $channel
 
 # The changed nets are routed again, and the fill goes back.
 set touched [llength [eco_changed_nets]]
-eco_route $stage_dir 14 4 3
+eco_route $stage_dir 14 4 1
 source flow/fill.tcl
 filler_placement $fill_cells
 check_placement -verbose

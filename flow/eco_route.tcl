@@ -98,6 +98,75 @@ proc destroy_wires {net} {
   return 0
 }
 
+# Nets whose wires on M1 to M3, or whose vias up to M3, cross a new, resized
+# or moved cell. Held, they left shorts at that cell's pins that the router
+# could not clear (run r08), so they are routed with the changed nets.
+proc crossing_nets {changed_names} {
+  set block [ord::get_db_block]
+  lassign $::eco_before cells pins
+  set tile 2000
+  set boxes [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - 100}] [expr {[$box yMin] - 100}] [expr {[$box xMax] + 100}] [expr {[$box yMax] + 100}]]
+    lassign $area x0 y0 x1 y1
+    for {set i [expr {$x0 / $tile}]} {$i <= $x1 / $tile} {incr i} {
+      for {set j [expr {$y0 / $tile}]} {$j <= $y1 / $tile} {incr j} {
+        dict lappend boxes $i,$j $area
+      }
+    }
+  }
+  set found {}
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[dict exists $changed_names [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set crossing 0
+    odb::dbWirePathItr_begin $itr [$net getWire]
+    while {!$crossing && [odb::dbWirePathItr_getNextPath $itr $path]} {
+      while {!$crossing && [odb::dbWirePathItr_getNextShape $itr $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[odb::dbShape_isVia $shape]} {
+          set via [odb::dbShape_getTechVia $shape]
+          if {$via eq "NULL"} {
+            set via [odb::dbShape_getVia $shape]
+          }
+          if {![regexp {^VIA(12|23)} [$via getName]]} continue
+        } elseif {[[odb::dbWirePathShape_layer_get $path_shape] getRoutingLevel] > 3} {
+          continue
+        }
+        set x0 [odb::dbShape_xMin $shape]
+        set y0 [odb::dbShape_yMin $shape]
+        set x1 [odb::dbShape_xMax $shape]
+        set y1 [odb::dbShape_yMax $shape]
+        for {set i [expr {$x0 / $tile}]} {!$crossing && $i <= $x1 / $tile} {incr i} {
+          for {set j [expr {$y0 / $tile}]} {!$crossing && $j <= $y1 / $tile} {incr j} {
+            if {![dict exists $boxes $i,$j]} continue
+            foreach area [dict get $boxes $i,$j] {
+              lassign $area bx0 by0 bx1 by1
+              if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+                set crossing 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$crossing} {
+      lappend found $net
+    }
+  }
+  odb::delete_dbWirePathItr $itr
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  return $found
+}
+
 # A held net keeps its wires through the router as special wiring, which the
 # router takes as fixed metal and never rips up. Its own wire is detached
 # meanwhile, and its guides go, so that the router sees only the changed
@@ -179,7 +248,7 @@ proc marker_nets {report} {
   foreach line [split [read $channel] \n] {
     if {![regexp {^\s*srcs:} $line]} continue
     foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-      dict set names [string map {"\\" ""} $name] 1
+      dict set names $name 1
     }
   }
   close $channel
@@ -230,11 +299,17 @@ proc route_held {stage_dir attempts held_name} {
 proc eco_route {stage_dir threads attempts rounds} {
   set block [ord::get_db_block]
   set changed [eco_changed_nets]
-  set cleared 0
+  set changed_names [dict create]
   foreach net $changed {
+    dict set changed_names [$net getName] 1
+  }
+  set crossing [crossing_nets $changed_names]
+  set cleared 0
+  foreach net [concat $changed $crossing] {
     incr cleared [destroy_wires $net]
   }
-  puts "ECO route: [llength $changed] changed nets, $cleared of them had wires"
+  puts "ECO route: [llength $changed] changed nets and [llength $crossing] nets crossing changed cells, $cleared of them had wires"
+  set changed [concat $changed $crossing]
   global_route -end_incremental -congestion_report_file $stage_dir/overflow_eco.rpt
 
   set routed [dict create]
@@ -261,6 +336,10 @@ proc eco_route {stage_dir threads attempts rounds} {
     set routed [dict create]
     foreach name $names {
       set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set name [string map {"\\" ""} $name]
+        set net [$block findNet $name]
+      }
       if {$net eq "NULL" || ([$net isSpecial] && ![dict exists $held $name])} continue
       if {[dict exists $held $name]} {
         release_net $net [dict get $held $name]

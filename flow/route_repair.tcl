@@ -109,7 +109,7 @@ repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization [expr {100
 report_stage "repaired, before legalizing"
 
 eco_legalize
-eco_route $stage_dir 14 4 3
+eco_route $stage_dir 14 4 1
 
 source flow/fill.tcl
 filler_placement $fill_cells

@@ -107,3 +107,15 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - not counted
      - not counted
      - r07_repair.rst
+   * - r09
+     - 8a50bd4 (RTL), 3b3bc93 (flow, branch next-flow)
+     - 4
+     - global route (judged there, not routed)
+     - +3.5 after global route (placement +29.6, tree -14.3)
+     - 0.0
+     - +9.8
+     - 0
+     - not run
+     - 150,682 cells
+     - 33,821 with the macros (r06 33,257 at the same stage)
+     - r09_next_flow.rst
