@@ -104,16 +104,17 @@ $(BUILD)/droute/$(DESIGN).odb: $(BUILD)/droute.sum $(BUILD)/groute/$(DESIGN).odb
 
 # Ports buffered, and slew, setup and hold repaired on extracted parasitics.
 # The nets whose pins changed or moved are routed again, and every other net
-# keeps its wires.
+# keeps its wires. The held nets lose the router's patch shapes on the way
+# (run r08), so the final stage keeps taking the detailed route database.
 $(BUILD)/repair/$(DESIGN).odb: $(BUILD)/repair.sum $(BUILD)/droute/$(DESIGN).odb
 	@mkdir -p $(@D) && rm -f $@
 	scripts/check_memory.sh $(ROUTER_GIB)
 	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/droute/$(DESIGN).odb $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(@D)/$(DESIGN).log
 
 # The final stage also writes the DEF and the netlist beside its database.
-$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final.sum $(BUILD)/repair/$(DESIGN).odb
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final.sum $(BUILD)/droute/$(DESIGN).odb
 	@mkdir -p $(@D) && rm -f $@ $(@D)/$(DESIGN).def $(@D)/$(DESIGN).v
-	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/repair/$(DESIGN).odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/$(DESIGN).log
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/droute/$(DESIGN).odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/$(DESIGN).log
 	STAGE_DIR=$(@D) STAGE_INPUT=$@ $(OPENROAD) flow/netlist.tcl 2>&1 | tee $(@D)/netlist.log
 
 # GDS from the DEF and the kit's cell layouts. KLayout finds the LEF files

@@ -109,3 +109,51 @@ Routing those 728 nets took four tries.
    V1 and V2 vias, cross a new, resized or moved cell is routed with the
    changed nets (on a trial with 700 moved cells: 2,494 changed and 5,246
    crossing nets, found in 19 seconds).
+
+   The stage found 736 changed nets and 2,405 crossing nets and routed all
+   3,141 with 136,692 nets held. The router's passes left 10,802, 1,507,
+   868, 38, 12, 12 and 7 markers (about 30 minutes). On extracted
+   parasitics::
+
+       == routed again, extracted
+       worst slack max 7.9
+       worst slack min 3.8
+       tns max 0.0
+
+   One pin is over the slew limit at SS (g_lane[0].u_lane.cell_13801/B,
+   325.6 ps), and the seven markers are one M2 spacing against a held clock
+   net and two end-of-line keep-outs.
+
+What the held nets lose
+=======================
+
+Sign-off on the final database of try 6 fails LVS on gds/wires: 22 wires,
+vias or pins of the database missing from the GDS, all on M2 at segment
+ends. The DEF written from that database holds 21,319 RECT entries, against
+229,913 in r06's. The router's patch shapes (the small rectangles that it
+adds for minimum area and end of line, written as RECT in a net's route) are
+gone from the held nets: among the first 20,000 nets, r06's database has
+20,557 of them on 11,496 nets and the repaired one 284 on 99. The copy into
+special wiring reads the wire with a path iterator, which does not return
+them, and they are not in the wire that is attached again either. Where in
+the detach, the router and the attach they are lost was not traced. Until
+the held nets keep them, the repair stage's database is not valid, so the
+final stage keeps taking the detailed route database and r06 stays the
+routed result of record.
+
+============================  ==========  ========  ==========  ===========
+Database                      setup SS    hold FF   slew pins   markers
+============================  ==========  ========  ==========  ===========
+r06, routed (extracted)       -22.2       -6.7      40          1
+try 4, all moves in repair    -18.1       +4.8      not read    5
+try 6, sizing only, crossing  +7.9        +3.8      1           7
+nets routed
+============================  ==========  ========  ==========  ===========
+
+These are the flow's figures on its own extraction. Try 6's clock skew on
+extracted parasitics is 62.2 ps at SS and 49.6 ps at FF (r06: 56.9 and
+47.7 ps).
+
+Not done: the held nets' patch shapes, the DRC deck on try 6's GDS, and the
+kit-update ECO with the new routing, which uses the same procedures and so
+has the same fault.

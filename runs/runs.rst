@@ -107,6 +107,18 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - not counted
      - not counted
      - r07_repair.rst
+   * - r08
+     - 8a50bd4 (RTL), 80ffa35 (flow)
+     - 4
+     - repair on the r06 routed database, changed and crossing nets routed with the rest held (database not used: the held nets lost the router's patch shapes, sign-off LVS gds/wires fails)
+     - +7.9 flow extraction after the route
+     - 0.0
+     - +3.8
+     - 0
+     - 7 routing markers
+     - not counted
+     - not counted
+     - r08_eco_route.rst
    * - r09
      - 8a50bd4 (RTL), 3b3bc93 (flow, branch next-flow)
      - 4

@@ -21,11 +21,13 @@ parasitics: 26 checks pass, among them routing, DRC, LVS, grid, power, IR
 drop, clocks, gate-level simulation and equivalence. Two fail and stand in
 signoff/pending: setup at SS misses by 22.2 ps on 42 endpoints, and 40 pins
 break the slew limit at SS (14 at FF), while 14 input ports have no buffer.
-With those rows the whole run ends SIGNOFF OPEN. A repair of those items on
-the routed database (run r07) reached +25.2 ps of setup on extracted
-parasitics, but its only routed variant, a whole new route, came out at
--63.8 ps, so r06 stays the result of record (figures below are r06's unless
-marked).
+With those rows the whole run ends SIGNOFF OPEN. The repair stage (run r08)
+now routes only the nets that a repair changes, with every other net held as
+fixed metal, in about 30 minutes: on r06's database it reached +7.9 ps of
+setup and +3.8 ps of hold on the flow's extraction, with one slew pin left.
+The held nets lost the router's patch shapes on the way, so sign-off's LVS
+fails on that database and r06 stays the result of record (figures below
+are r06's unless marked).
 
 ## Targets and results
 
@@ -80,31 +82,44 @@ Open (signoff/pending lists the sign-off items):
   same reason.
 * Fourteen ports (axi_rvalid, cmd_data[176] and 12 more) meet logic without
   a buffer.
-* The repair stage (run r07) mends all three on extracted parasitics
-  (+25.2 ps setup, +6.2 ps hold, no slew violation, 9 input and 6 output
-  ports buffered), but the change is not routed yet. The router's
-  incremental mode does not serve this block: even on the unchanged r06
-  database its first pass took 40 GB by a fifth of the way and stopped on a
-  pin without access (DRT-1231). A whole new route of the repaired placement
-  (`make reroute`, 2 hours 9 minutes) undid the repair (-63.8 ps at SS, 131
-  slew pins), so the final stage keeps taking the detailed route stage's
-  database.
+* The repair stage (`make repair`, run r08) buffers 9 input and 6 output
+  ports, repairs slew, setup (sizing and threshold swaps only) and hold on
+  extracted parasitics, and routes the changed nets and the nets that cross
+  changed cells with every other net held as special wiring. On r06's
+  database it gave +7.9 ps of setup, +3.8 ps of hold, one slew pin at
+  325.6 ps and seven router markers, but the held nets came back without
+  the router's patch shapes (21,319 RECT entries in the DEF against
+  229,913), and sign-off's LVS check gds/wires fails on 22 missing M2
+  shapes. Until they are kept, the final stage takes the detailed route
+  stage's database.
 * Clock skew on extracted parasitics is 56.9 ps at SS and 47.7 ps at FF
   against the plan's 30 ps (25.5 and 26.6 ps on the placement parasitics
   that the tree was balanced on), so `make clock-report` fails on the final
   database and `make signoff` fails with it. Sign-off's port skew check
   passes.
-* The detailed router needs about 47 GB of memory at this size (the machine
-  has 47 GB; it ran with a 24 GB swap file added by hand) and 2 hours 7
-  minutes at 14 threads.
+* The detailed router needs about 48 GB at this size, whatever the thread
+  count, the fill or the number of nets it routes (run r08): 2 hours 7
+  minutes at 14 threads for the whole block, about 30 minutes for a repair.
+  This 48 GiB machine needs a swap file for it, which is made by hand
+  (`fallocate -l 24G /var/swapfile && chmod 600 /var/swapfile && mkswap
+  /var/swapfile && swapon /var/swapfile`), and every stage that runs the
+  router first checks for 50 GiB of free memory and swap
+  (scripts/check_memory.sh) and stops with a plain message otherwise.
+* The flow's global-route estimate is up to 60 ps optimistic against the
+  extraction, mostly through the clock tree's estimate (run r09). Layer
+  values that make it pessimistic were found, but not put into the flow,
+  and the tree was not rebalanced on them. A flow with SLVT for repair,
+  30 ps of setup margin and ports buffered before placement (branch
+  next-flow, run r09) reached +3.5 ps at global route and was not routed.
 * The block is about 2.6 times the plan's size per lane, and at three lanes
   the record-bound phase misses (run r01), so the three-lane configuration
   is not usable as it stands.
 * One mutant survives: the descent's clock request forced on, which changes
   no port (the gate only saves power). The own target check holds that
   request low from the third idle cycle and fails on this mutant.
-* The kit-update ECO has not been routed or signed off, and the hand-off
-  views have been built only from the r06 database. The timing models
+* The kit-update ECO has not been routed or signed off (it routes with the
+  repair stage's procedures and has their fault), and the hand-off views
+  have been built only from the r06 database. The timing models
   leave out the SDC's derates (write_timing_model does not apply them).
 
 ## Use
@@ -115,7 +130,7 @@ Everything runs from the repository root.
 |---|---|
 | `make ci` | the test command: model self-test, case check, sign-off of design, bench, coverage and mutants, the four-state run and the target checks, the flow through global placement with its checks, and the early sign-off run |
 | `make synth`, `floorplan`, `scan`, `global`, `place`, `cts`, `groute`, `droute`, `final` | the flow stages, each saving a database under build/rse/; `final` also writes the DEF, netlist and GDS |
-| `make repair`, `make reroute` | slew, setup and hold mended on the routed database with extracted parasitics and the ports buffered, then the repaired placement routed again (run r07: -63.8 ps after the new route, not used) |
+| `make repair` | ports buffered, slew, setup and hold mended on the routed database with extracted parasitics, and only the changed nets routed again (run r08: +7.9 ps, not used, see above) |
 | `make signoff` | every stage to GDS, the project's own checks and the whole sign-off run |
 | `make checks` | floorplan, scan, utilization and SLVT checks on the placed database |
 | `make own-checks` | scan shift through every chain of the final netlist, four-state run, target checks |
