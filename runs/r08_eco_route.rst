@@ -154,6 +154,15 @@ These are the flow's figures on its own extraction. Try 6's clock skew on
 extracted parasitics is 62.2 ps at SS and 49.6 ps at FF (r06: 56.9 and
 47.7 ps).
 
+The whole sign-off run on try 6's final database (build/signoff/r08, not
+recorded in runs/signoff.csv) ends SIGNOFF FAIL. Setup at SS is met
+(+7.9 ps, as the flow read it), hold is +3.8 ps at FF and +10.1 ps at SS, the
+port-buffer, FF slew and SS setup rows of signoff/pending have nothing left
+under them, and one pin at SS is over the slew limit (325.6 ps). Routing,
+DRC and LVS fail on the lost patches: 1,392, 8,831 and 1,395 corner-spacing
+violations on M2, M3 and M4 in the routing check, 459 and 2,575 of the deck's
+M2.S.6 and M3.S.6, and the 22 shapes of gds/wires.
+
 Not done: the held nets' patch shapes, the DRC deck on try 6's GDS, and the
 kit-update ECO with the new routing, which uses the same procedures and so
 has the same fault.

@@ -26,8 +26,9 @@ now routes only the nets that a repair changes, with every other net held as
 fixed metal, in about 30 minutes: on r06's database it reached +7.9 ps of
 setup and +3.8 ps of hold on the flow's extraction, with one slew pin left.
 The held nets lost the router's patch shapes on the way, so sign-off's LVS
-fails on that database and r06 stays the result of record (figures below
-are r06's unless marked).
+fails on that database, with its routing and DRC checks (corner spacing),
+while its setup (+7.9 ps at SS), hold and port-buffer checks pass. r06 stays
+the result of record (figures below are r06's unless marked).
 
 ## Targets and results
 
