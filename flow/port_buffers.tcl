@@ -1,7 +1,8 @@
 # Every port that switches gets a buffer at its pin: an input whose net
 # reaches more than buffers and inverters, and an output driven straight from
 # a register or a gate. The port keeps its net, and the cells behind it move
-# to a new one.
+# to a new one. The clock ports are left to the tree builder: before the tree
+# their nets are not yet marked as clocks.
 proc buffer_port {bterm side} {
   set block [ord::get_db_block]
   set net [$bterm getNet]
@@ -32,6 +33,7 @@ set outputs 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {[$net getSigType] in {CLOCK POWER GROUND}} continue
+  if {[$bterm getName] in [list $::core_clock $::register_clock]} continue
   set loads {}
   set driver ""
   foreach iterm [$net getITerms] {

@@ -14,13 +14,14 @@ set site asap7sc7p5t
 set ram_cell fakeram_256x128
 
 # LVT comes first, so flops, clock buffers, taps and ties are LVT. Synthesis
-# and the repairs before detailed routing use LVT and RVT only. SLVT is kept
-# for the swap stage after routing, which changes a cell's threshold without
-# moving a pin or a wire (the three flavours share their layouts), and the
-# specification caps it at 25% of cells.
+# maps to LVT and RVT. The repairs may also take SLVT for logic (the
+# specification caps it at 25% of cells), but never for a flop. After routing,
+# the swap stage moves more logic to SLVT without moving a pin or a wire, since
+# the three flavours share their layouts. Fill keeps to LVT and RVT.
 set vt_flavours {L R SL}
 set synthesis_vt_flavours {L R}
-set repair_vt_flavours {L R}
+set repair_vt_flavours {L R SL}
+set fill_vt_flavours {L R}
 set primary_vt [lindex $vt_flavours 0]
 
 # The SS and FF views are the flow corners WC and BC. The RAM has only a
@@ -41,6 +42,7 @@ set cell_lib_templates {
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7*
   SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASRHQN* DHL* DLL*
+  DFF*_ASAP7_75t_SL
 }
 
 # Synthesis

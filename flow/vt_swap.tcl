@@ -3,7 +3,7 @@
 # LVT, RVT and SLVT cells share their layouts (the kit's LEF abstracts differ
 # only in their names and implant layers), so a cell swapped to SLVT keeps
 # every pin and wire, and the database needs no new route. The repairs before
-# routing use LVT and RVT only, which leaves this swap for the paths that the
+# routing judge paths on estimated wires; this swap takes the paths that the
 # extraction finds short of the margin.
 #
 # Each round swaps to SLVT every combinational cell on the worst setup path of
