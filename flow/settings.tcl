@@ -17,11 +17,12 @@ set ram_cell fakeram_256x128
 # maps to LVT and RVT. The repairs may also take SLVT for logic (the
 # specification caps it at 25% of cells), but never for a flop. After routing,
 # the swap stage moves more logic to SLVT without moving a pin or a wire, since
-# the three flavours share their layouts. Fill keeps to LVT and RVT.
+# the three flavours share their layouts. The placer fills beside each cell
+# with fillers of its own implant, so fill takes every flavour.
 set vt_flavours {L R SL}
 set synthesis_vt_flavours {L R}
 set repair_vt_flavours {L R SL}
-set fill_vt_flavours {L R}
+set fill_vt_flavours {L R SL}
 set primary_vt [lindex $vt_flavours 0]
 
 # The SS and FF views are the flow corners WC and BC. The RAM has only a
