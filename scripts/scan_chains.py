@@ -279,10 +279,14 @@ def main():
                         stack.append((following, inverted ^ (what == "inverter")))
         return found
 
-    # Source port of a clock or enable net, through buffers and clock gates
+    # Source port of a clock or enable net, through buffers and clock gates.
+    # The walk ends at a loop, not at a depth: repair_design leaves chains of
+    # 64 buffers and more on scan_en.
     def source_port(net, through_gates):
         inverted = 0
-        for _ in range(64):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
             if net in netlist.inputs:
                 return net, inverted
             if net not in drivers:
