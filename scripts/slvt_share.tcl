@@ -2,18 +2,24 @@
 read_db $::env(ODB)
 
 set block [ord::get_db_block]
+# Fillers, decaps and taps hold no logic, so they count on neither side.
 set cells 0
 set slvt 0
+set physical 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    incr physical
+    continue
+  }
   incr cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
   }
 }
 set share [expr {100.0 * $slvt / $cells}]
-puts [format "SLVT %d of %d cells, %.2f%%" $slvt $cells $share]
+puts [format "SLVT %d of %d logic cells, %.2f%% (%d fillers, decaps and taps not counted)" $slvt $cells $share $physical]
 set failures 0
 if {$share > 25.0} {
   puts "FAIL SLVT share above 25%"
