@@ -67,11 +67,14 @@ proc slvt_master {inst} {
 }
 
 # Instances on a path, from its pins
+# Instances on a path, from its pins. The database is asked by pin, since an
+# instance name with brackets is escaped there and not in the timer.
 proc path_instances {path_end} {
   set insts {}
   foreach pin [[$path_end path] pins] {
-    set inst [$::block findInst [get_full_name [$pin instance]]]
-    if {$inst ne "NULL" && [lsearch -exact $insts $inst] < 0} {
+    if {[$pin is_top_level_port]} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[lsearch -exact $insts $inst] < 0} {
       lappend insts $inst
     }
   }
@@ -131,13 +134,136 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
 }
 
 # Every swapped cell, with its old and new cell
+puts "[array size old_master] cells swapped to SLVT, [array size barred] left for hold"
+
+# Slew: the driver of each pin over the limit goes to SLVT, whose stronger
+# drive sharpens the edge on the same wire.
+proc slew_violators {} {
+  set file $::stage_dir/slew_violators.rpt
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return $pins
+}
+
+set slew_pins [slew_violators]
+set slew_swapped 0
+foreach name $slew_pins {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "slew: no pin $name"
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[$driver is_top_level_port]} continue
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set slvt [slvt_master $inst]
+    if {$slvt eq ""} continue
+    set name [$inst getName]
+    if {![info exists old_master($name)]} {
+      set old_master($name) [[$inst getMaster] getName]
+    }
+    swap_to $inst $slvt
+    set slew_driver($name) 1
+    incr slew_swapped
+  }
+}
+puts "slew: [llength $slew_pins] pins over the limit, $slew_swapped drivers to SLVT, [llength [slew_violators]] pins left"
+report_stage "after slew"
+
+# Hold at SS and FF. Cells on a path short of the hold floor, the launching
+# register included, go one flavour slower (SLVT to LVT, LVT to RVT). A swap
+# on a path whose setup slack then falls under the setup floor goes back.
+# Slew drivers and the capturing register are left alone.
+set swap_setup_floor_ps [expr {$swap_setup_margin_ps / 2.0}]
+proc slower_master {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $name -> base vt]} {
+    return ""
+  }
+  if {[string match ICG* $name] || [string match TAPCELL* $name]} {
+    return ""
+  }
+  if {![$master isSequential]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        return ""
+      }
+    }
+  }
+  set slower [$::db findMaster ${base}_ASAP7_75t_[dict get {SL L L R} $vt]]
+  if {$slower eq "NULL"} {
+    return ""
+  }
+  return $slower
+}
+
+array set hold_barred {}
+for {set round 1} {$round <= $swap_rounds} {incr round} {
+  array unset before
+  foreach corner {BC WC} {
+    set holds [find_timing_paths -path_delay min -corner $corner -group_path_count $swap_paths \
+                 -endpoint_path_count 1 -slack_max $swap_hold_floor_ps -sort_by_slack]
+    foreach path_end $holds {
+      if {[$path_end slack] >= $swap_hold_floor_ps * 1e-12} continue
+      set capture ""
+      if {![[$path_end pin] is_top_level_port]} {
+        set capture [[[sta::sta_to_db_pin [$path_end pin]] getInst] getName]
+      }
+      foreach inst [path_instances $path_end] {
+        set name [$inst getName]
+        if {$name eq $capture || [info exists before($name)] || [info exists hold_barred($name)]
+            || [info exists slew_driver($name)]} continue
+        set slower [slower_master $inst]
+        if {$slower eq ""} continue
+        set before($name) [[$inst getMaster] getName]
+        if {![info exists old_master($name)]} {
+          set old_master($name) $before($name)
+        }
+        swap_to $inst $slower
+      }
+    }
+  }
+  set reverted 0
+  set setups [find_timing_paths -path_delay max -corner WC -group_path_count $swap_paths \
+                -endpoint_path_count 1 -slack_max [expr {$swap_setup_floor_ps}] -sort_by_slack]
+  foreach path_end $setups {
+    if {[$path_end slack] >= $swap_setup_floor_ps * 1e-12} continue
+    foreach inst [path_instances $path_end] {
+      set name [$inst getName]
+      if {![info exists before($name)]} continue
+      swap_to $inst [$db findMaster $before($name)]
+      unset before($name)
+      set hold_barred($name) 1
+      incr reverted
+    }
+  }
+  puts "hold round $round: [array size before] cells one flavour slower, $reverted back for setup"
+  report_stage "after hold round $round"
+  if {[array size before] == 0} {
+    break
+  }
+}
+
+# Every cell whose flavour changed, with its old and new cell
 set channel [open $stage_dir/swaps.rpt w]
 puts $channel "# instance old_cell new_cell"
+set changed 0
 foreach name [lsort [array names old_master]] {
-  puts $channel "$name $old_master($name) [[[$block findInst $name] getMaster] getName]"
+  set new [[[$block findInst $name] getMaster] getName]
+  if {$new eq $old_master($name)} continue
+  puts $channel "$name $old_master($name) $new"
+  incr changed
 }
 close $channel
-puts "[array size old_master] cells swapped to SLVT, [array size barred] left for hold"
+puts "$changed cells changed flavour"
 
 write_db $stage_dir/$design.odb
 
