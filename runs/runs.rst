@@ -155,3 +155,15 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - 142,344 cells after global route, 345,468 components with fill
      - 33,504 with the macros
      - r11_swap_flow.rst
+   * - r12
+     - 8a50bd4 (RTL), ce14a7d to groute, 7c16ffb route, fec93c0 swap and final
+     - 4
+     - GDS and whole sign-off: SIGNOFF PASS (clock report of the plan's skew budget fails, own row)
+     - +11.9 at sign-off (global route +30.6, tree -5.6, placement +29.6)
+     - 0.0
+     - +3.6 at sign-off (+5.1 at SS)
+     - 0
+     - 0 (routing and DRC checks); router left 2 markers
+     - 139,710 logic cells, 342,799 components with fill
+     - 19,294
+     - r12_slvt_repairs.rst

@@ -9,60 +9,55 @@ apply the range, version and split rules, and send each visible record on a
 256-bit AXI4-Stream. It is built in ASAP7 at 900 MHz with ten
 fakeram_256x128 macros and is signed off as one flat block.
 
-![Routed block, signal metal M2 to M7 from the GDS, macros outlined](runs/r06_routed.png)
+![Routed block, signal metal M2 to M7 from the GDS, macros outlined](runs/r12_routed.png)
 
-The routed block of run r06: signal wires on M2 to M7 drawn from the GDS, and
+The routed block of run r12: signal wires on M2 to M7 drawn from the GDS, and
 the ten RAM macros outlined (scripts/routed_picture.py).
 
-**Status: not signed off.** The RTL is frozen (commit 8a50bd4) and its outline
-is fixed. Run r06 (flow of commit fbeacfe) routed the block to GDS and ran
-the whole sign-off on it, in both modes at SS, TT and FF with extracted
-parasitics: 26 checks pass, among them routing, DRC, LVS, grid, power, IR
-drop, clocks, gate-level simulation and equivalence. Two fail and stand in
-signoff/pending: setup at SS misses by 22.2 ps on 42 endpoints, and 40 pins
-break the slew limit at SS (14 at FF), while 14 input ports have no buffer.
-With those rows the whole run ends SIGNOFF OPEN, and r06 stays the result of
-record (figures below are r06's unless marked).
+**Status: the frozen design passes sign-off; the plan's clock skew budget
+and the kit update are open.** The RTL is frozen (commit 8a50bd4) and its
+outline is fixed. Run r12 built it from a clean build folder to GDS
+(stages up to global route on the flow of commit ce14a7d, the detailed
+route on 7c16ffb, the swap and final stages on fec93c0), and the whole
+sign-off on that database, in both modes at SS, TT and FF with extracted
+parasitics, ended `SIGNOFF PASS rse: 28 passed` (signoff/pending of commit
+f4bc9cb). The project's own checks pass on it except the clock report,
+which holds core_clk's skew to the plan's 30 ps: it is 61.6 ps at SS and
+55.0 ps at FF on the extracted wires, listed in signoff/pending as an own
+row, so `make signoff` still ends with a failure. Figures below are r12's
+unless marked (runs/r12_slvt_repairs.rst).
 
-Repairs on r06's routed database (runs r08 and r10) met setup and hold on
-the flow's extraction, but the router does not check corner spacing against
-the nets that such a repair holds as fixed metal, so those databases would
-fail sign-off's routing check, and routing the whole block again to mend
-that costs as much as a new route (run r10, not completed). The current
-flow (run r11, commit 23a840c) therefore closes as much as it can before
-routing and fixes the rest after routing without touching a wire: ports are
-buffered before placement, slew is repaired with a 20% margin at global
-route, and SLVT is kept back from every repair before routing for a swap
-stage on the routed database. r11 ended global route at -27.3 ps of setup
-with no overflow and no slew violation; a trial of the swap on that
-database, on placement parasitics, moved 294 cells to SLVT and reached
-+18.5 ps. Its detailed route, swap and sign-off are the next steps (see
-runs/r11_swap_flow.rst for where the run stands).
+The flow closes timing before routing with SLVT open to the repairs and a
+30 ps setup margin (global route ends at +30.6 ps with no overflow), and
+mends what the extraction finds after routing without touching a wire: a
+swap stage moves cells on short setup paths and slew drivers to SLVT, and
+cells on short hold paths one flavour slower, since the three flavours
+share every cell's layout.
 
 ## Targets and results
 
 | Target (the specification's) | Result | Source |
 |---|---|---|
-| core_clk 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | -22.2 ps on 42 of 43,371 endpoints (missed, pending); +141.4 ps at TT, +208.4 ps at FF | sign-off, r06 |
-| hold at SS and FF | +4.1 ps at SS, +1.6 ps at FF, both modes | sign-off, r06 |
-| clock skew within 30 ps at SS and FF, port registers included | 56.9 ps at SS, 47.7 ps at FF on extracted parasitics (missed, listed in signoff/pending); port registers 32.4 and 24.6 ps; sign-off's port skew 27.2 ps against 55.6 passes. On placement parasitics 25.5 and 26.6 ps (r05) | scripts/clock_report.tcl on the r06 final database, run again in r07 with per-corner parasitics |
-| SRAM clock lead at least 45 ps at FF | 50.5 to 66.1 ps on all ten RAMs, extracted | scripts/clock_report.tcl, r06 database, r07 report |
-| no global-route overflow; routed with no open or short | overflow 0, 24.6% of tracks; routing and DRC checks clean (0 markers) | r06, sign-off |
+| core_clk 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | +11.9 ps at SS, +129.9 ps at TT, +183.9 ps at FF (func); +5.8 ns in shift | sign-off, r12 |
+| hold at SS and FF | +5.1 ps at SS, +9.0 ps at TT, +3.6 ps at FF, both modes | sign-off, r12 |
+| clock skew within 30 ps at SS and FF, port registers included | 61.6 ps at SS, 55.0 ps at FF on extracted parasitics (missed, listed in signoff/pending); port registers 31.4 and 31.1 ps; sign-off's port skew 25.7 ps against 55.6 passes | scripts/clock_report.tcl on the r12 final database |
+| SRAM clock lead at least 45 ps at FF | 54.4 to 59.8 ps on all ten RAMs, extracted | scripts/clock_report.tcl, r12 |
+| no global-route overflow; routed with no open or short | overflow 0, 25.5% of tracks; routing and DRC checks clean (0 opens, 0 shorts, 0 rule violations; the router itself left 2 spacing markers) | r12, sign-off |
 | one 4 KiB leaf per 128 cycles (bound 132) | 128 at read latency 100 and 250 | bench workload and latency250 |
 | one record per cycle (bound 95 per 100) | 99, and 99 after record-port stalls | bench workload and stalls |
 | at most 7 cycles per cached inner level | 4 (bench); 3 or 4 on 974 levels, worst 4 | bench workload; scripts/targets.sh |
 | eight separator compares and child select in one cycle | child register loaded at the first edge after the row leaves the macros on 1,061 selects, 0 wrong | scripts/targets.sh |
 | one 16-byte buffer word per cycle per lane | 0 skipped cycles; one lane alone wrote 12,288 words in 12,288 cycles | scripts/targets.sh |
 | no unknown control output after reset | 0 unknowns in 20,552 checks (Icarus, four-state) | scripts/four_state.sh |
-| scan shift through every chain | 16 chains (15 of 1,393 or 1,394 flops, one of 85) pass on the final netlist | scripts/scan_shift.sh, r06 |
-| command and record ports 450 ps, AXI4 600 ps, registers 4.0 ns | in the constraints; sign-off's sdc, constrained and port timing pass (output setup +281.6 ps at SS) | constraints/, sign-off r06 |
-| SLVT at most 25% of cells | 0 in r06 (no SLVT library loaded); the r11 flow uses SLVT only in the swap stage after routing (294 cells in the trial on the global-route database) | scripts/slvt_share.tcl, r06; runs/r11_swap_flow.rst |
+| scan shift through every chain | 16 chains (15 of 1,393 or 1,394 flops, one of 85) pass on the final netlist | scripts/scan_shift.sh, r12 |
+| command and record ports 450 ps, AXI4 600 ps, registers 4.0 ns | in the constraints; sign-off's sdc, constrained and port timing pass (output setup +298.2 ps at SS) | constraints/, sign-off r12 |
+| SLVT at most 25% of cells | 772 of 139,710 logic cells (0.55%), no SLVT flop at a RAM input | scripts/slvt_share.tcl, r12 |
 | 4:1 outline at 52% starting utilization | core 485.622 x 121.230 um, die 489.942 x 125.550 um, frozen | scripts/check_floorplan.tcl in make ci |
 | coverage of lines and branches at least 90% | 99.0% and 98.6% | signoff coverage in make ci |
 | mutants | 30 of 30 and 19 of 20 caught | signoff mutants in make ci |
-| static IR drop within 3% per rail | 1.39% VDD, 1.33% VSS (9.7 mV) at 104.2 mW | sign-off, r06 |
-| power on the workload | 104.2 mW at TT (macros 50.5, clock 22.3) | sign-off, r06 |
-| ECO for the kit update | scripts, ECO stage and its sign-off configuration written; on the r06 database before routing: no banned instance found, setup -59.1 ps under the raised capacitance, +9.3 ps after repair, 365 instances changed; not routed | flow/eco.tcl, run r07 |
+| static IR drop within 3% per rail | 1.39% VDD, 1.33% VSS (9.7 mV) at 104.1 mW | sign-off, r12 |
+| power on the workload | 104.1 mW at TT (macros 50.5, clock 21.9) | sign-off, r12 |
+| ECO for the kit update | scripts, ECO stage and its sign-off configuration written; on the r12 final database: no banned instance, setup -2.4 ps and hold +2.1 ps under the raised capacitance, +15.8 and +6.0 ps after the ECO repair (160 cells), changed nets not routed, no ECO sign-off | flow/eco.tcl on r12, stopped before its route |
 
 ## What is closed and what is open
 
@@ -71,78 +66,72 @@ the reference model and its cases, the full RTL at LANES = 4, frozen, the
 testbench with twelve runs, the choice of LANES (three lanes would come
 nearer the plan's 50,000 instances, but after three attempts they still give
 83 to 84 records per 100 cycles against the 95 that the specification asks at
-either count, so four lanes is the count that meets every bound; run r01), and `signoff run signoff/rse.toml --only
-lock,design,bench,coverage,mutants` (PASS in make ci). The flow builds the
-frozen design to a routed GDS (run r06), and the whole sign-off run on it
-passes every check but slack and electrical: routing (no marker, open or
-short), DRC, LVS, grid, IR drop, power, clocks, crossings, equivalence, the
-RTL match and gate-level simulation on both netlists. The project's own
-checks (scan shift through all 16 chains of the final netlist, four-state
-run, unmeasured targets, utilization, SLVT share) pass on run r06. The
-flow's own extraction now reads what sign-off reads (-22.2 ps at SS on the
-r06 database; run r07). `make views` builds the hand-off views (LEF
-abstract, Liberty at SS, TT and FF, SPEF, SDC of each mode) and `make
-check-views` passes on those of the r06 database.
+either count, so four lanes is the count that meets every bound; run r01),
+and `signoff run signoff/rse.toml --only lock,design,bench,coverage,mutants`
+(PASS in make ci). The flow builds the frozen design to a routed GDS, and
+the whole sign-off run on run r12's database ends SIGNOFF PASS: setup and
+hold in both modes at SS, TT and FF, slew and capacitance, port timing and
+skew, routing (no open, short or rule violation), DRC, LVS, grid, IR drop,
+power, clocks, crossings, equivalence, the RTL match and gate-level
+simulation on both netlists. The project's own checks pass on it (scan
+shift through all 16 chains of the final netlist, four-state run,
+unmeasured targets, utilization, SLVT share), except the clock report.
 
-Open (signoff/pending lists the sign-off items):
+Open (signoff/pending lists them):
 
-* Setup at SS: -22.2 ps on 42 lane-to-merge endpoints on r06's extracted
-  parasitics. The flow met setup on global-route parasitics (0.0 ps).
-* Slew: 40 pins over 320 ps at SS (worst 358.6 ps) and 14 at FF in r06, for
-  the same reason; r11 repairs slew at global route with a 20% margin.
-* Fourteen ports (axi_rvalid, cmd_data[176] and 12 more) meet logic without
-  a buffer in r06; r11 buffers 777 input and 16 output ports before
-  placement.
-* Post-route repair with held nets (`make repair` and its rounds, runs r08
-  and r10): extraction dropped the router's patch shapes from the database
-  in memory, which broke r08's database; the stages now extract in a
-  session of their own and carry the patches of held nets, and round 3 of
-  r10 reached +8.3 ps of setup and +5.5 ps of hold on the flow's extraction
-  with 9 router markers. The router's own check then found 339
-  corner-spacing markers on M2 and M3 against 9 in r06 on one 36 um strip,
-  each between a rerouted and a held net, since the router does not check
-  corner spacing against held wiring. The cleanup stage that routes the
-  block again with no net held took 40 minutes for its first pass (18,309
-  markers) and was cut off in its second; its result is unknown.
-* r11 (flow of commit 23a840c): global route ended at -27.3 ps of setup
-  because SLVT is kept back for the swap stage (r09, with SLVT in the
-  repairs, reached +3.5 ps). The port buffer pass also buffered core_clk,
-  so the tree's root is a BUFx2 followed by two wire buffers. Its detailed
-  route, swap stage and sign-off had not ended when these figures were
-  written (runs/r11_swap_flow.rst).
-* Clock skew on extracted parasitics is 56.9 ps at SS and 47.7 ps at FF
-  against the plan's 30 ps (25.5 and 26.6 ps on the placement parasitics
-  that the tree was balanced on), so `make clock-report` fails on the final
-  database and `make signoff` fails with it. Sign-off's port skew check
-  passes.
+* Clock skew on extracted parasitics is 61.6 ps at SS and 55.0 ps at FF
+  against the plan's 30 ps, and the port registers' spread 31.4 and
+  31.1 ps. The tree is balanced on placement parasitics and was not
+  balanced again on the routed clock, so `make clock-report` fails on the
+  final database and `make signoff` fails with it. Sign-off's port skew
+  check passes (25.7 ps against 55.6).
+* Setup at SS is +11.9 ps on the extraction, short of the 40 ps aimed at
+  for the kit update, whose raised wire capacitance takes r12's database to
+  -2.4 ps. The swap stage stops at a setup floor of 10 ps, and
+  its hold step slowed 11 merge registers to mend hold on scan paths.
+* The kit-update ECO is not done. On r12's final database, extracted with
+  the raised capacitance, setup at SS reads -2.4 ps (tns -4.1 ps), hold
+  +2.1 ps, with 5 slew violations, and the database holds no banned cell
+  (the ECO stage of flow/eco.tcl, stopped before its route; its repair
+  reached +15.8 ps and +6.0 ps with 160 cells added or resized, before
+  the changed nets were routed; runs/r12_slvt_repairs.rst). Its route would use the held-net procedures,
+  which the router does not check for corner spacing against held wiring
+  (run r10). `make views` and `make check-views` (VIEWS PASS) were run on
+  r12's final database, not on an ECO database. The timing models leave
+  out the SDC's derates (write_timing_model does not apply them).
+* r12 is not one `make signoff` from a clean folder on one commit: the
+  stages up to global route were built on commit ce14a7d, the route on
+  7c16ffb, swap and final on fec93c0 (each later commit changed only the
+  stages it names; runs/r12_slvt_repairs.rst says how).
 * The detailed router needs about 48 GB at this size, whatever the thread
-  count, the fill or the number of nets it routes (run r08): 2 hours 7
-  minutes at 14 threads for the whole block in r06, about 30 minutes for a
-  repair. Global route with a 30 ps setup margin took 1 hour 46 minutes in
-  r11, most of it in two single-threaded repair rounds.
-  This 48 GiB machine needs a swap file for it, which is made by hand
-  (`fallocate -l 24G /var/swapfile && chmod 600 /var/swapfile && mkswap
-  /var/swapfile && swapon /var/swapfile`), and every stage that runs the
-  router first checks for 50 GiB of free memory and swap
-  (scripts/check_memory.sh) and stops with a plain message otherwise.
-* The flow's global-route estimate is up to 60 ps optimistic against the
-  extraction, mostly through the clock tree's estimate (run r09). Layer
-  values that make it pessimistic were found, but not put into the flow,
-  and the tree was not rebalanced on them. A flow with SLVT for repair,
-  30 ps of setup margin and ports buffered before placement (run r09)
-  reached +3.5 ps at global route and was not routed; r11 takes its
-  settings but keeps SLVT for the swap stage.
+  count, the fill or the number of nets it routes (run r08): 2 hours
+  17 minutes at 14 threads in r12, with up to 8 GiB of swap in use. Every
+  stage before it took 38 minutes in all. This 48 GiB machine needs a swap
+  file for it, which is made by hand (`fallocate -l 24G /var/swapfile &&
+  chmod 600 /var/swapfile && mkswap /var/swapfile && swapon
+  /var/swapfile`), and every stage that runs the router first checks for
+  50 GiB of free memory and swap (scripts/check_memory.sh) and stops with a
+  plain message otherwise. What drives the router's memory was not found.
+* repair_design leaves 64 buffers in series on scan_en (20,991 loads) and
+  three SLVT wire buffers on core_clk's root ahead of the tree. Shift
+  timing passes (+5.8 ns), but neither net is built as a tree.
+* Post-route repair with held nets (`make repair` and its rounds, runs r08
+  and r10) is not part of the flow: round 3 of r10 met timing on the flow's
+  extraction, but the router found 339 corner-spacing markers between
+  rerouted and held nets, and the cleanup route that would mend them was
+  cut off.
+* The flow's global-route estimate is optimistic against the extraction
+  (run r09; in r12 hold fell from +10.0 to -7.0 ps and setup from +30.6 to
+  +11.3 ps between the two). Pessimistic layer values were found but not
+  put into the flow.
 * The block is about 2.6 times the plan's size per lane, and at three lanes
   the record-bound phase misses (run r01), so the three-lane configuration
   is not usable as it stands.
-* One mutant survives: the descent's clock request forced on, which changes
-  no port (the gate only saves power). The own target check holds that
-  request low from the third idle cycle and fails on this mutant.
-* The kit-update ECO has not been routed or signed off (it routes with the
-  repair stage's held-net procedures, whose corner-spacing fault is above),
-  and the hand-off views
-  have been built only from the r06 database. The timing models
-  leave out the SDC's derates (write_timing_model does not apply them).
+* One control mutant survives: the descent's clock request forced on,
+  which changes no port (the gate only saves power). The sign-off bench may
+  not reach inside the design (`signoff help function`), and no port shows
+  it, so the bench cannot see it; the own target check holds that request
+  low from the third idle cycle and fails on this mutant.
 
 ## Use
 
@@ -152,7 +141,7 @@ Everything runs from the repository root.
 |---|---|
 | `make ci` | the test command: model self-test, case check, sign-off of design, bench, coverage and mutants, the four-state run and the target checks, the flow through global placement with its checks, and the early sign-off run |
 | `make synth`, `floorplan`, `scan`, `global`, `place`, `cts`, `groute`, `droute`, `swap`, `final` | the flow stages, each saving a database under build/rse/; `final` also writes the DEF, netlist and GDS |
-| `make swap` | the stage between detailed route and final: cells of paths short of 20 ps on the extracted wires move to SLVT, with no wire changed; swaps that cost hold go back (build/rse/swap/swaps.rpt lists them) |
+| `make swap` | the stage between detailed route and final, on the extracted wires and with no wire changed: cells of paths short of 20 ps of setup and drivers of pins over the slew limit move to SLVT, and cells of paths short of 3 ps of hold move one flavour slower unless setup falls under 10 ps (build/rse/swap/swaps.rpt lists every change) |
 | `make repair`, `repair2`, `repair3`, `cleanup` | the post-route repair in rounds on the detailed route database: ports buffered, slew, setup and hold mended on extracted parasitics, the changed nets routed with every other net held, then the last round's marker nets, then the whole block routed again with no net held (runs r08 and r10; not part of `make final`) |
 | `make signoff` | every stage to GDS, the project's own checks and the whole sign-off run |
 | `make checks` | floorplan, scan, utilization and SLVT checks on the placed database |
@@ -161,7 +150,7 @@ Everything runs from the repository root.
 | `make eco`, `make eco-signoff` | the kit-update ECO on the final database (banned cells replaced, timing repaired under the raised wire capacitance), its own checks and its sign-off run |
 | `make clock-report CLOCK_STAGE=cts` | clock insertion, skew and RAM lead at SS and FF, held to 30 ps and 45 ps |
 | `python3 model/gen_cases.py` | rebuild tests/cases from the reference model |
-| `signoff run signoff/rse.toml` | the full sign-off (run r06: FAIL on slack and electrical, both pending) |
+| `signoff run signoff/rse.toml` | the full sign-off (run r12: SIGNOFF PASS, 28 checks) |
 
 A stage reruns when the content of its inputs changes. build/ may be a link to
 a folder elsewhere; nothing under it is committed.
