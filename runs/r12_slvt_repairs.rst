@@ -1,6 +1,6 @@
-===================================================
-r12: SLVT in the repairs, and no buffer on the clock
-===================================================
+===================================================================
+r12: SLVT in the repairs, and a swap stage that mends hold and slew
+===================================================================
 
 Run r12 builds the frozen RTL (8a50bd4) from a clean build folder on a new
 machine of the same kind (15 cores, 47 GiB, a 24 GiB swap file made by
@@ -9,8 +9,9 @@ hand). The flow is that of r11 with two changes (commit ce14a7d):
 * the repairs before routing may take SLVT for logic, as in r09, but never
   for a flop (`DFF*_ASAP7_75t_SL` is dont-use); synthesis still maps to LVT
   and RVT, and the swap stage after routing stays;
-* the port buffer pass leaves core_clk and reg_clk alone, so that the tree
-  starts at the pin (r11 had put a BUFx2 ahead of core_clk's tree).
+* the port buffer pass leaves core_clk and reg_clk alone (r11 had put a
+  BUFx2 ahead of core_clk's tree); repair_design still buffers the root
+  wire, as the last section says.
 
 The detailed route stage then stopped at once on DPL-0050 (no fillers for
 SLVTN): the placer fills beside each cell with fillers of its implant, and

@@ -77,7 +77,7 @@ simulation on both netlists. The project's own checks pass on it (scan
 shift through all 16 chains of the final netlist, four-state run,
 unmeasured targets, utilization, SLVT share), except the clock report.
 
-Open (signoff/pending lists them):
+Open (signoff/pending holds the clock skew row):
 
 * Clock skew on extracted parasitics is 61.6 ps at SS and 55.0 ps at FF
   against the plan's 30 ps, and the port registers' spread 31.4 and
