@@ -5,11 +5,11 @@ Integration notes
 These notes are for whoever places the range scan engine (block ``rse``) in
 the chip. They list the views that the block hands over, how to join its
 supplies and clocks, what its ports expect, and the rules that the chip must
-keep. Figures are from the views of the run r06 database
-(build/rse/final/rse.odb of run r06), which is not signed off: setup at SS
-misses by 22.2 ps and 40 pins break the slew limit (see the README and the
-record of run r06). The views are rebuilt from the kit-update ECO's database
-before the hand-off, and the figures here then change a little.
+keep. Figures are from the views of the run r12 database
+(build/rse/final/rse.odb of run r12), which passes sign-off before the kit
+update (see the README and the record of run r12). The views are rebuilt
+from the kit-update ECO's database before the hand-off, and the figures
+here then change a little.
 
 What is handed over
 ===================
@@ -79,7 +79,7 @@ The chip's grid joins them on M9 (or from the pad layer), at enough points
 along each strap that its own drop stays small: the IR-drop limit of 3% of
 the supply is shared between the chip and the block, since their drops add.
 The block's own static drop was 1.39% on VDD and 1.33% on VSS (9.7 mV) at
-104.2 mW at TT in run r06, fed over all its M9 pins; the chip's grid up to
+104.1 mW at TT in run r12, fed over all its M9 pins; the chip's grid up to
 the block's pins therefore has about 1.6% of the supply left.
 
 Routing layers
@@ -105,18 +105,18 @@ and the most at a lane register:
 Clock       Corner  Insertion min   Insertion max   Mean at the registers,
                     (ps)            (ps)            as sign-off counts (ps)
 ==========  ======  ==============  ==============  ======================
-core_clk    SS      321.8           500.3           492.0
-core_clk    TT      246.1           382.6           367.7
-core_clk    FF      203.0           315.9           296.9
-reg_clk     SS      44.5            52.2            70.1
-reg_clk     TT      34.0            39.7            50.7
-reg_clk     FF      28.1            33.1            39.9
+core_clk    SS      317.5           493.8           474.8
+core_clk    TT      244.8           383.2           359.6
+core_clk    FF      203.6           320.1           294.5
+reg_clk     SS      43.5            52.2            68.9
+reg_clk     TT      33.0            40.0            50.1
+reg_clk     FF      27.2            33.4            39.6
 ==========  ======  ==============  ==============  ======================
 
 The mean in the last column is measured from an ideal clock source through the
 BUFx2 driver that the SDC puts on each input, which adds about 20 ps at SS;
 the models count from the pin itself. On the extracted wires the core_clk
-registers spread over 56.9 ps at SS (run r06), more than the 30 ps that the
+registers spread over 61.6 ps at SS (run r12), more than the 30 ps that the
 tree was built for.
 
 The models' own arcs, from the clock pin, at the smallest load of their
@@ -126,12 +126,12 @@ tables:
 Clock       Corner  Clock to output    Input setup   Input hold
                     (ps)               at most (ps)  at most (ps)
 ==========  ======  =================  ============  ============
-core_clk    SS      535.9 to 690.3     32.4          402.0
-core_clk    TT      399.4 to 502.6     12.0          297.2
-core_clk    FF      319.2 to 401.1     21.0          242.8
-reg_clk     SS      129.0 to 173.6     60.5          2.1
-reg_clk     TT      92.4 to 122.5      36.3          9.2
-reg_clk     FF      71.4 to 93.0       25.6          10.9
+core_clk    SS      538.8 to 678.4     78.3          372.3
+core_clk    TT      399.9 to 504.0     88.2          279.2
+core_clk    FF      320.0 to 404.3     105.0         227.6
+reg_clk     SS      153.5 to 228.2     73.1          2.5
+reg_clk     TT      108.6 to 160.5     45.1          3.8
+reg_clk     FF      83.2 to 123.8      32.1          7.9
 ==========  ======  =================  ============  ============
 
 The large hold figures on core_clk inputs are the block's clock insertion: a
