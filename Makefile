@@ -36,7 +36,7 @@ cts_inputs := flow/cts.tcl $(LOAD) $(SDC)
 groute_inputs := flow/global_route.tcl $(LOAD) $(SDC)
 droute_inputs := flow/detail_route.tcl flow/fill.tcl $(LOAD)
 repair_inputs := flow/route_repair.tcl flow/port_buffers.tcl flow/eco_route.tcl flow/extract.tcl flow/extract_db.tcl flow/fill.tcl $(LOAD) $(SDC)
-swap_inputs := flow/vt_swap.tcl flow/extract_db.tcl flow/extract.tcl $(LOAD) $(SDC)
+swap_inputs := flow/vt_swap.tcl flow/clock_balance.tcl flow/extract_db.tcl flow/extract.tcl $(LOAD) $(SDC)
 cleanup_inputs := flow/route_clean.tcl flow/eco_route.tcl flow/extract.tcl $(LOAD) $(SDC)
 final_inputs := flow/finish.tcl flow/netlist.tcl flow/fill.tcl $(LOAD)
 clock_inputs := scripts/clock_report.tcl flow/extract.tcl $(LOAD) $(SDC)
@@ -266,9 +266,14 @@ targets:
 own-checks: scan-shift four-state targets
 
 # Every stage from synthesis to GDS, the whole sign-off, and the project's own
-# checks. A failing own check does not stop the others, but fails the target.
-.PHONY: signoff
+# checks, for the frozen design and for the kit-update ECO, side by side
+# with half the sign-off cores each. A failing check does not stop the
+# others, but fails the target.
+.PHONY: signoff signoff-frozen
 signoff: final
+	$(MAKE) -k -j 2 signoff-frozen eco-signoff SIGNOFF_CORES=$$(( ($(SIGNOFF_CORES) + 1) / 2 ))
+
+signoff-frozen: final
 	status=0; \
 	$(MAKE) -k own-checks checks-final || status=1; \
 	$(MAKE) clock-report || status=1; \

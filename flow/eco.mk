@@ -7,6 +7,7 @@ kit_inputs := scripts/banned_cells.py scripts/scale_rc.py $(PLATFORM_DIR)/rcx_pa
 	$(PLATFORM_DIR)/setRC.tcl $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*.lib*)
 eco_edit_inputs := flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/extract_db.tcl flow/fill.tcl $(LOAD) $(SDC)
 eco_cleanup_inputs := flow/eco_clean.tcl $(cleanup_inputs)
+eco_swap_inputs := $(swap_inputs)
 eco_final_inputs := $(final_inputs)
 
 .PHONY: kit eco eco-check eco-signoff
@@ -24,11 +25,11 @@ $(KIT)/rcx_patterns.rules $(KIT)/layer_rc.tcl &: $(BUILD)/kit.sum
 	python3 scripts/scale_rc.py --platform $(PLATFORM_DIR) --rules $(KIT)/rcx_patterns.rules \
 	  --layer-rc $(KIT)/layer_rc.tcl | tee $(@D)/scale_rc.log
 
-# Banned cells replaced and timing repaired under the raised capacitance,
-# and the changed nets routed again. The stage writes the ECO report.
+# Banned cells replaced and the changed nets routed again. The stage writes
+# the first rows of the ECO report, and the count of nets that it routed.
 $(BUILD)/eco_edit/$(DESIGN).odb: $(BUILD)/eco_edit.sum $(BUILD)/final/$(DESIGN).odb $(KIT)/banned_cells.txt \
   $(KIT)/rcx_patterns.rules $(KIT)/layer_rc.tcl
-	@mkdir -p $(@D) && rm -f $@ $(@D)/eco_report.csv $(@D)/eco_summary.txt $(@D)/routed.spef
+	@mkdir -p $(@D) && rm -f $@ $(@D)/eco_report.csv $(@D)/eco_summary.txt $(@D)/routed.spef $(@D)/routed_nets.txt
 	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb ECO_RULES=$(KIT)/rcx_patterns.rules \
 	  SPEF_OUT=$(@D)/routed.spef $(OPENROAD) flow/extract_db.tcl 2>&1 | tee $(@D)/extract.log
 	scripts/check_memory.sh $(ROUTER_GIB)
@@ -36,18 +37,29 @@ $(BUILD)/eco_edit/$(DESIGN).odb: $(BUILD)/eco_edit.sum $(BUILD)/final/$(DESIGN).
 	  ECO_LAYER_RC=$(KIT)/layer_rc.tcl ECO_RULES=$(KIT)/rcx_patterns.rules \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/$(DESIGN).log
 
-# DEF, netlist and GDS, as in the final stage
 # The router once more over the whole block with no net held, as in the
-# frozen design's cleanup stage
+# frozen design's cleanup stage, after an edit stage that routed nets; else
+# the database goes on unchanged. The memory check comes only before a route.
 $(BUILD)/eco_cleanup/$(DESIGN).odb: $(BUILD)/eco_cleanup.sum $(BUILD)/eco_edit/$(DESIGN).odb $(KIT)/rcx_patterns.rules
 	@mkdir -p $(@D) && rm -f $@
-	scripts/check_memory.sh $(ROUTER_GIB)
+	if [ "$$(cat $(BUILD)/eco_edit/routed_nets.txt)" != 0 ]; then scripts/check_memory.sh $(ROUTER_GIB); fi
 	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/eco_edit/$(DESIGN).odb ECO_RULES=$(KIT)/rcx_patterns.rules \
-	  $(OPENROAD) flow/eco_clean.tcl 2>&1 | tee $(@D)/$(DESIGN).log
+	  ECO_ROUTED_NETS=$(BUILD)/eco_edit/routed_nets.txt $(OPENROAD) flow/eco_clean.tcl 2>&1 | tee $(@D)/$(DESIGN).log
 
-$(ECO)/$(DESIGN).odb: $(BUILD)/eco_final.sum $(BUILD)/eco_cleanup/$(DESIGN).odb
+# Setup, slew and hold repaired under the raised capacitance by threshold
+# flavour, as in the frozen design's swap stage, with the clock tree left as
+# it is. No wire changes. The stage completes the ECO report.
+$(BUILD)/eco_swap/$(DESIGN).odb: $(BUILD)/eco_swap.sum $(BUILD)/eco_cleanup/$(DESIGN).odb $(KIT)/rcx_patterns.rules
+	@mkdir -p $(@D) && rm -f $@ $(@D)/routed.spef $(@D)/eco_report.csv $(@D)/eco_summary.txt
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/eco_cleanup/$(DESIGN).odb ECO_RULES=$(KIT)/rcx_patterns.rules \
+	  SPEF_OUT=$(@D)/routed.spef $(OPENROAD) flow/extract_db.tcl 2>&1 | tee $(@D)/extract.log
+	ALL_VT=1 SWAP_CLOCK_BALANCE=0 ECO_REPORT_IN=$(BUILD)/eco_edit/eco_report.csv STAGE_DIR=$(@D) \
+	  STAGE_INPUT=$(BUILD)/eco_cleanup/$(DESIGN).odb $(OPENROAD) flow/vt_swap.tcl 2>&1 | tee $(@D)/$(DESIGN).log
+
+# DEF, netlist and GDS, as in the final stage
+$(ECO)/$(DESIGN).odb: $(BUILD)/eco_final.sum $(BUILD)/eco_swap/$(DESIGN).odb
 	@mkdir -p $(@D) && rm -f $@ $(@D)/$(DESIGN).def $(@D)/$(DESIGN).v
-	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/eco_cleanup/$(DESIGN).odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/$(DESIGN).log
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/eco_swap/$(DESIGN).odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/$(DESIGN).log
 	STAGE_DIR=$(@D) STAGE_INPUT=$@ $(OPENROAD) flow/netlist.tcl 2>&1 | tee $(@D)/netlist.log
 
 $(ECO)/$(DESIGN).gds: $(ECO)/$(DESIGN).odb
@@ -61,14 +73,18 @@ $(ECO)/$(DESIGN).gds: $(ECO)/$(DESIGN).odb
 eco-check: $(ECO)/$(DESIGN).gds
 	python3 scripts/eco_check.py --banned $(KIT)/banned_cells.txt --netlist $(ECO)/$(DESIGN).v \
 	  --start-def $(BUILD)/final/$(DESIGN).def --def $(ECO)/$(DESIGN).def \
-	  --report $(BUILD)/eco_edit/eco_report.csv
+	  --report $(BUILD)/eco_swap/eco_report.csv
 
-# The ECO's own checks and its sign-off run. A failing check does not stop
-# the others, but fails the target.
-eco-signoff: $(ECO)/$(DESIGN).gds
+# The ECO's own checks and its sign-off run, in a folder of its own. The
+# clock report extracts with the raised capacitance. A failing check does not
+# stop the others, but fails the target.
+eco-signoff: $(ECO)/$(DESIGN).gds $(BUILD)/clock.sum
 	status=0; \
 	$(MAKE) -k eco-check scan-shift NETLIST=$(ECO)/$(DESIGN).v || status=1; \
 	ODB=$(ECO)/$(DESIGN).odb $(OPENROAD) scripts/utilization.tcl || status=1; \
 	ODB=$(ECO)/$(DESIGN).odb $(OPENROAD) scripts/slvt_share.tcl || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) || status=1; \
+	STAGE_DIR=$(ECO) STAGE_INPUT=$(ECO)/$(DESIGN).odb REPORT=$(ECO)/clock_limits.rpt \
+	  SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) LEAD_LIMIT_PS=$(RAM_LEAD_LIMIT_PS) ECO_RULES=$(KIT)/rcx_patterns.rules \
+	  $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN)_eco || status=1; \
 	exit $$status

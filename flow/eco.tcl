@@ -97,8 +97,17 @@ report_checks -path_delay min -scenes BC -group_path_count 5 -format full_clock_
 set banned_before [banned_instances]
 puts "banned instances before the ECO: [count_by_cell $banned_before]"
 
+# With no banned instance, this stage changes nothing: the fill stays, and no
+# net is routed. The timing repair under the raised capacitance is the swap
+# stage's, which follows (flow/vt_swap.tcl), and which changes no wire.
+set edits [expr {[dict size $banned_before] > 0}]
+
 # Placement before the edits, with the fill taken out
-eco_begin
+if {$edits} {
+  eco_begin
+} else {
+  set eco_before [eco_snapshot]
+}
 lassign $eco_before before pins_before
 set macros [dict create]
 foreach inst [$block getInsts] {
@@ -299,27 +308,11 @@ dict for {master_name insts} $banned_before {
   puts "$master_name replaced by $replacement on [llength $insts] instances"
 }
 
-# Slew and capacitance first, then setup at SS and hold at FF, as in the
-# routed-database repair. The reset bypass nets are constant in function,
-# so they are repaired with scan_mode free.
-set slew_margin 10
-set utilization_percent [expr {100 * $max_utilization}]
-repair_design -slew_margin $slew_margin -max_utilization $utilization_percent
-unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin $slew_margin -max_utilization $utilization_percent
-set_case_analysis 0 [get_ports scan_mode]
-
-# The setup margin covers the wires of the changed nets, which are routed
-# after the repair. Setup is mended without new nets, as in the repair
-# stage.
-set eco_setup_margin_ps 15
-set eco_hold_margin_ps 6
-repair_timing -setup -setup_margin $eco_setup_margin_ps -max_utilization $utilization_percent -repair_tns 100 \
-  -skip_gate_cloning -skip_buffering -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $utilization_percent
-report_state "repaired, before legalizing"
-
-eco_legalize
+# New cells legal, with every unchanged cell locked
+if {$edits} {
+  report_state "banned cells replaced, before legalizing"
+  eco_legalize
+}
 
 # Macros are frozen.
 dict for {name place} $macros {
@@ -381,18 +374,28 @@ foreach row [lsort -index 1 $rows] {
 close $channel
 
 # The changed nets are routed again, and the fill goes back.
-set touched [llength [eco_changed_nets]]
-eco_route $stage_dir 14 4 1
-source flow/fill.tcl
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+if {$edits} {
+  set touched [llength [eco_changed_nets]]
+  eco_route $stage_dir 14 4 1
+  source flow/fill.tcl
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+} else {
+  set touched 0
+}
+# The cleanup stage routes the whole block again only after a route here.
+set channel [open $stage_dir/routed_nets.txt w]
+puts $channel $touched
+close $channel
 
 # The database is written before extraction, which drops the patch
 # rectangles, and taken away again if the stage fails below.
 write_db $stage_dir/$design.odb
-extract $stage_dir/$design.spef
-report_state "routed again, raised capacitance"
+if {$edits} {
+  extract $stage_dir/$design.spef
+  report_state "routed again, raised capacitance"
+}
 
 # Summary beside the report
 set banned_after [banned_instances]

@@ -8,9 +8,10 @@
 #
 # Each round swaps to SLVT every combinational cell on the worst setup path of
 # each endpoint at SS whose slack is under the margin. Clock tree cells and
-# registers are left alone, so the clock arrivals do not change. Hold at FF is
-# checked after each round: a swapped cell on a path whose hold slack falls
-# under the hold floor goes back to its old flavour and is not swapped again.
+# registers are left alone, so the clock arrivals that the balance set do not
+# change. Hold at FF is checked after each round: a swapped cell on a path
+# whose hold slack falls under the hold floor goes back to its old flavour and
+# is not swapped again.
 source flow/load.tcl
 set ::clock_tree_built 1
 read_constraints
@@ -32,6 +33,8 @@ if {[info exists ::env(SWAP_SETUP_MARGIN_PS)]} {
 set swap_hold_floor_ps 3
 set swap_rounds 12
 set swap_paths 2000
+# The kit-update ECO runs this stage with the clock tree frozen.
+set swap_clock_balance [expr {![info exists ::env(SWAP_CLOCK_BALANCE)] || $::env(SWAP_CLOCK_BALANCE)}]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -91,7 +94,26 @@ proc swap_to {inst master} {
 report_stage "routed, extracted"
 report_checks -path_delay max -corner WC -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/setup_before.rpt
 
+# The clock first, balanced by the flavour of its tree cells on the extracted
+# wires (flow/clock_balance.tcl). The port budgets count from the mean clock
+# arrival, so the constraints pick their reference again after it.
 array set old_master {}
+array set swap_reason {}
+if {$swap_clock_balance} {
+  source flow/clock_balance.tcl
+  balance_clock $core_clock
+  foreach name [array names old_master] {
+    set swap_reason($name) "clock balance"
+  }
+  read_constraints
+  foreach corner $corner_names {
+    read_spef -corner $corner $stage_dir/routed.spef
+  }
+  report_stage "after clock balance"
+} else {
+  puts "clock balance left out: the clock tree stays as it is"
+}
+
 array set barred {}
 for {set round 1} {$round <= $swap_rounds} {incr round} {
   set ends [find_timing_paths -path_delay max -corner WC -group_path_count $swap_paths \
@@ -107,6 +129,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
       set slvt [slvt_master $inst]
       if {$slvt eq ""} continue
       set old_master($name) [[$inst getMaster] getName]
+      set swap_reason($name) setup
       swap_to $inst $slvt
       incr swapped
     }
@@ -169,6 +192,7 @@ foreach name $slew_pins {
       set old_master($name) [[$inst getMaster] getName]
     }
     swap_to $inst $slvt
+    set swap_reason($name) slew
     set slew_driver($name) 1
     incr slew_swapped
   }
@@ -227,6 +251,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
         if {![info exists old_master($name)]} {
           set old_master($name) $before($name)
         }
+        set swap_reason($name) hold
         swap_to $inst $slower
       }
     }
@@ -254,16 +279,72 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
 
 # Every cell whose flavour changed, with its old and new cell
 set channel [open $stage_dir/swaps.rpt w]
-puts $channel "# instance old_cell new_cell"
+puts $channel "# instance old_cell new_cell reason"
 set changed 0
 foreach name [lsort [array names old_master]] {
   set new [[[$block findInst $name] getMaster] getName]
   if {$new eq $old_master($name)} continue
-  puts $channel "$name $old_master($name) $new"
+  puts $channel "$name $old_master($name) $new $swap_reason($name)"
   incr changed
 }
 close $channel
 puts "$changed cells changed flavour"
+
+# The kit-update ECO's report: the rows of its edit stage (ECO_REPORT_IN),
+# and a row for each cell whose flavour this stage changed, in the same
+# columns. A cell that ends in its frozen cell and place drops out.
+if {[info exists ::env(ECO_REPORT_IN)]} {
+  set channel [open $::env(ECO_REPORT_IN)]
+  set header [gets $channel]
+  set rows [dict create]
+  while {[gets $channel line] >= 0} {
+    if {$line eq ""} continue
+    set fields [split $line ,]
+    if {[llength $fields] != 11} {
+      utl::error FLOW 70 "unparsed line of $::env(ECO_REPORT_IN): $line"
+    }
+    dict set rows [lindex $fields 2] $fields
+  }
+  close $channel
+  set units [$block getDbUnitsPerMicron]
+  foreach name [array names old_master] {
+    set inst [$block findInst $name]
+    set new [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    set x [format %.3f [expr {double($x) / $units}]]
+    set y [format %.3f [expr {double($y) / $units}]]
+    set orient [$inst getOrient]
+    if {[dict exists $rows $name]} {
+      set fields [dict get $rows $name]
+      lset fields 4 $new
+      if {[lindex $fields 0] eq "resized" && $new eq [lindex $fields 3]
+          && [lrange $fields 5 7] eq [list $x $y $orient]} {
+        dict unset rows $name
+      } else {
+        dict set rows $name $fields
+      }
+    } elseif {$new ne $old_master($name)} {
+      dict set rows $name [list resized "repair ($swap_reason($name))" $name $old_master($name) $new $x $y $orient $x $y $orient]
+    }
+  }
+  set channel [open $stage_dir/eco_report.csv w]
+  puts $channel $header
+  set counts [dict create]
+  foreach name [lsort [dict keys $rows]] {
+    set fields [dict get $rows $name]
+    puts $channel [join $fields ,]
+    dict incr counts "[lindex $fields 0] ([lindex $fields 1])"
+  }
+  close $channel
+  set summary [list "Instances changed: [dict size $rows]"]
+  dict for {kind count} $counts {
+    lappend summary "  $kind: $count"
+  }
+  set channel [open $stage_dir/eco_summary.txt w]
+  puts $channel [join $summary \n]
+  close $channel
+  puts [join $summary \n]
+}
 
 write_db $stage_dir/$design.odb
 

@@ -29,6 +29,11 @@ foreach limit [list $skew_limit $lead_limit] {
 # Parasitics. A routed block is extracted, a placed one estimated.
 if {[[[$block findBTerm $core_clock] getNet] getWire] ne "NULL"} {
   set parasitics "extracted"
+  # The kit-update ECO's database is extracted with its raised capacitance.
+  if {[info exists ::env(ECO_RULES)]} {
+    set extraction_rules $::env(ECO_RULES)
+    set parasitics "extracted with $::env(ECO_RULES)"
+  }
   source flow/extract.tcl
   set spef [file join $stage_dir clock_report.spef]
   extract $spef
