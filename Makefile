@@ -270,6 +270,8 @@ own-checks: scan-shift four-state targets
 # with half the sign-off cores each. A failing check does not stop the
 # others, but fails the target.
 .PHONY: signoff signoff-frozen
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: final
 	$(MAKE) -k -j 2 signoff-frozen eco-signoff SIGNOFF_CORES=$$(( ($(SIGNOFF_CORES) + 1) / 2 ))
 
@@ -277,7 +279,7 @@ signoff-frozen: final
 	status=0; \
 	$(MAKE) -k own-checks checks-final || status=1; \
 	$(MAKE) clock-report || status=1; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # Utilization and SLVT share of the final database

@@ -10,7 +10,18 @@ eco_cleanup_inputs := flow/eco_clean.tcl $(cleanup_inputs)
 eco_swap_inputs := $(swap_inputs)
 eco_final_inputs := $(final_inputs)
 
-.PHONY: kit eco eco-check eco-signoff
+.PHONY: kit eco eco-check eco-signoff eco-views eco-views-commit
+
+# Hand-off views of the ECO's database, extracted with the raised
+# capacitance. The LEF abstract and the Liberty models are committed under
+# views/ (eco-views-commit copies them there), and the ECO's sign-off holds
+# the committed ones equal to those built here.
+ECO_VIEWS := $(BUILD)/views_eco
+eco-views: $(ECO)/$(DESIGN).gds
+	$(MAKE) -j 3 views check-views VIEWS_ODB=$(ECO)/$(DESIGN).odb VIEWS_DIR=$(ECO_VIEWS) VIEWS_RULES=$(KIT)/rcx_patterns.rules
+
+eco-views-commit: eco-views
+	cp $(ECO_VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(DESIGN)_$(corner).lib) views/
 
 kit: $(KIT)/banned_cells.txt $(KIT)/rcx_patterns.rules
 eco: $(ECO)/$(DESIGN).gds
@@ -80,11 +91,12 @@ eco-check: $(ECO)/$(DESIGN).gds
 # stop the others, but fails the target.
 eco-signoff: $(ECO)/$(DESIGN).gds $(BUILD)/clock.sum
 	status=0; \
+	$(MAKE) eco-views || status=1; \
 	$(MAKE) -k eco-check scan-shift NETLIST=$(ECO)/$(DESIGN).v || status=1; \
 	ODB=$(ECO)/$(DESIGN).odb $(OPENROAD) scripts/utilization.tcl || status=1; \
 	ODB=$(ECO)/$(DESIGN).odb $(OPENROAD) scripts/slvt_share.tcl || status=1; \
 	STAGE_DIR=$(ECO) STAGE_INPUT=$(ECO)/$(DESIGN).odb REPORT=$(ECO)/clock_limits.rpt \
 	  SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) LEAD_LIMIT_PS=$(RAM_LEAD_LIMIT_PS) ECO_RULES=$(KIT)/rcx_patterns.rules \
 	  $(OPENROAD) scripts/clock_report.tcl || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN)_eco || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN)_eco $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

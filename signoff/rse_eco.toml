@@ -41,6 +41,16 @@ keep = ["outline", "pins", "pin_order", "ports", "clock_tree"]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
 
+# The ECO's LEF abstract and Liberty models, committed under views/ for the
+# chip's integration, equal those that make eco-views builds
+[[rebuilt]]
+committed = "views/rse.lef"
+built = "build/rse/views_eco/rse.lef"
+
+[[rebuilt]]
+committed = "views/rse_*.lib"
+built = "build/rse/views_eco/rse_*.lib"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
