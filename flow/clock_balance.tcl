@@ -30,7 +30,8 @@
 # SS or FF is read before a pass (launch, capture and slack), and no swap may
 # take such a path under the stage's hold floor: the capture side may come
 # later, and the launch side earlier, only by the slack above the floor. A
-# port counts as a clock edge that does not move.
+# port's budget counts from the mean arrival at the registers, so a port end
+# moves with that mean.
 
 set balance_ratio {WC {L 1.0 R 1.287 SL 0.82} BC {L 1.0 R 1.227 SL 0.866}}
 set balance_passes 6
@@ -332,24 +333,32 @@ proc balance_hold_pairs {} {
 # Whether moving the registers in mark by shift (by corner) takes a hold
 # path that is now above the floor under it
 proc balance_hold_breaks {names shift} {
-  global balance_pairs balance_pairs_of
-  upvar virtual virtual start start mark mark
+  global balance_pairs balance_pairs_of balance_sinks
+  upvar virtual virtual start start mark mark moved_all moved_all
+  set count [llength $balance_sinks]
   foreach name $names {
     if {![info exists balance_pairs_of($name)]} continue
     foreach index $balance_pairs_of($name) {
       lassign [lindex $balance_pairs $index] launch capture rooms
       foreach corner {WC BC} {
-        set old 0.0
-        set new 0.0
+        # A port end moves with the mean arrival.
+        set mean_old [expr {[dict get $moved_all $corner] / $count}]
+        set mean_new [expr {$mean_old + [dict get $shift $corner] * [llength $names] / $count}]
         if {$capture ne ""} {
           set moved [expr {[dict get $virtual($capture) $corner] - [dict get $start($capture) $corner]}]
-          set old [expr {$old + $moved}]
-          set new [expr {$new + $moved + ([info exists mark($capture)] ? [dict get $shift $corner] : 0.0)}]
+          set old $moved
+          set new [expr {$moved + ([info exists mark($capture)] ? [dict get $shift $corner] : 0.0)}]
+        } else {
+          set old $mean_old
+          set new $mean_new
         }
         if {$launch ne ""} {
           set moved [expr {[dict get $virtual($launch) $corner] - [dict get $start($launch) $corner]}]
           set old [expr {$old - $moved}]
           set new [expr {$new - $moved - ([info exists mark($launch)] ? [dict get $shift $corner] : 0.0)}]
+        } else {
+          set old [expr {$old - $mean_old}]
+          set new [expr {$new - $mean_new}]
         }
         if {$new > [dict get $rooms $corner] && $new > $old} {
           return 1
@@ -378,6 +387,8 @@ proc balance_pass {} {
   set spread [balance_spread]
   # RAM leads at FF and the mean shift of each RAM's registers so far
   set leads [balance_leads]
+  # Shift of all registers together so far, by corner, for the mean arrival
+  set moved_all {WC 0.0 BC 0.0}
   set moved_sum {}
   dict for {ram partners} $balance_ram_partners {
     dict set moved_sum $ram 0.0
@@ -468,6 +479,9 @@ proc balance_pass {} {
       foreach corner {WC BC} {
         dict set virtual($name) $corner [expr {[dict get $virtual($name) $corner] + [dict get $best_shift $corner]}]
       }
+    }
+    foreach corner {WC BC} {
+      dict set moved_all $corner [expr {[dict get $moved_all $corner] + [dict get $best_shift $corner] * [llength $below($cell)]}]
     }
     if {[info exists balance_ram_below($cell)]} {
       dict for {ram count} $balance_ram_below($cell) {

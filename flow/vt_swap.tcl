@@ -157,7 +157,13 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
 }
 
 # Every swapped cell, with its old and new cell
-puts "[array size old_master] cells swapped to SLVT, [array size barred] left for hold"
+set to_slvt 0
+foreach name [array names swap_reason] {
+  if {$swap_reason($name) eq "setup"} {
+    incr to_slvt
+  }
+}
+puts "$to_slvt cells swapped to SLVT for setup, [array size barred] left for hold"
 
 # Slew: the driver of each pin over the limit goes to SLVT, whose stronger
 # drive sharpens the edge on the same wire.
