@@ -38,7 +38,11 @@ set balance_passes 6
 # A swap must narrow the arrivals below a cell by this much
 set balance_gain_ps 0.5
 set balance_hold_window_ps 40
-set balance_hold_floor_ps 3
+# Above the swap stage's own hold floor of 3 ps: the balance models each swap
+# from a delay ratio, and the port paths' reference moves with the mean. With
+# a floor of 3 ps here, run r13 ended its swap stage at +0.5 ps of hold on the
+# flow's timing.
+set balance_hold_floor_ps 6
 set balance_lead_ps 48
 
 # Arrival of the rising clock edge at a pin in ps by corner, midway between
