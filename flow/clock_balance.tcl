@@ -223,9 +223,25 @@ proc balance_flavours {inst} {
   return [list $vt $masters]
 }
 
+# The extracted wires read again. After flavour swaps the timer's arrivals
+# in the same session differed from those of a new session on the same
+# database and SPEF by up to 8 ps (run r13: 455.0 to 477.3 ps at SS against
+# 452.6 to 482.9), so every timing of the balance starts from the SPEF that
+# the stage names in balance_spef.
+proc balance_refresh {} {
+  global corner_names
+  if {![info exists ::balance_spef]} {
+    utl::error FLOW 64 "balance_spef names no SPEF"
+  }
+  foreach corner $corner_names {
+    read_spef -corner $corner $::balance_spef
+  }
+}
+
 # Arrivals at the registers and each tree cell's own delay, by corner
 proc balance_time {clock} {
   global balance_sinks balance_above balance_arrivals balance_delay block
+  balance_refresh
   report_worst_slack -max -digits 1
   array unset balance_arrivals
   array unset balance_delay

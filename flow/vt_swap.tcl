@@ -101,6 +101,7 @@ array set old_master {}
 array set swap_reason {}
 if {$swap_clock_balance} {
   source flow/clock_balance.tcl
+  set balance_spef $stage_dir/routed.spef
   balance_clock $core_clock
   foreach name [array names old_master] {
     set swap_reason($name) "clock balance"
@@ -115,7 +116,16 @@ if {$swap_clock_balance} {
 }
 
 array set barred {}
+# Each round times the block on the SPEF read again, since the timer's view
+# after swaps in the same session was seen to drift (flow/clock_balance.tcl).
+proc swap_refresh {} {
+  foreach corner $::corner_names {
+    read_spef -corner $corner $::stage_dir/routed.spef
+  }
+}
+
 for {set round 1} {$round <= $swap_rounds} {incr round} {
+  swap_refresh
   set ends [find_timing_paths -path_delay max -corner WC -group_path_count $swap_paths \
               -endpoint_path_count 1 -slack_max [expr {$swap_setup_margin_ps}] -sort_by_slack]
   set swapped 0
@@ -136,6 +146,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
   }
   # Hold: swaps on paths under the floor go back
   set reverted 0
+  swap_refresh
   set holds [find_timing_paths -path_delay min -corner BC -group_path_count $swap_paths \
                -endpoint_path_count 1 -slack_max $swap_hold_floor_ps -sort_by_slack]
   foreach path_end $holds {
@@ -181,6 +192,7 @@ proc slew_violators {} {
   return $pins
 }
 
+swap_refresh
 set slew_pins [slew_violators]
 set slew_swapped 0
 foreach name $slew_pins {
@@ -237,6 +249,7 @@ proc slower_master {inst} {
 
 array set hold_barred {}
 for {set round 1} {$round <= $swap_rounds} {incr round} {
+  swap_refresh
   array unset before
   foreach corner {BC WC} {
     set holds [find_timing_paths -path_delay min -corner $corner -group_path_count $swap_paths \
@@ -263,6 +276,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
     }
   }
   set reverted 0
+  swap_refresh
   set setups [find_timing_paths -path_delay max -corner WC -group_path_count $swap_paths \
                 -endpoint_path_count 1 -slack_max [expr {$swap_setup_floor_ps}] -sort_by_slack]
   foreach path_end $setups {
@@ -355,6 +369,7 @@ if {[info exists ::env(ECO_REPORT_IN)]} {
 write_db $stage_dir/$design.odb
 
 # Reports on the stage's own timing, with the extracted wires unchanged
+swap_refresh
 report_checks -path_delay max -corner WC -group_path_count 10 -format full_clock_expanded -digits 1 > $stage_dir/setup.rpt
 report_checks -path_delay min -corner BC -group_path_count 10 -format full_clock_expanded -digits 1 > $stage_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
