@@ -33,8 +33,13 @@ if {[info exists ::env(SWAP_SETUP_MARGIN_PS)]} {
 set swap_hold_floor_ps 3
 set swap_rounds 12
 set swap_paths 2000
-# The kit-update ECO runs this stage with the clock tree frozen.
-set swap_clock_balance [expr {![info exists ::env(SWAP_CLOCK_BALANCE)] || $::env(SWAP_CLOCK_BALANCE)}]
+# The clock balance (flow/clock_balance.tcl) runs only when
+# SWAP_CLOCK_BALANCE is 1. On run r13 it took core_clk's skew from 61.6 to
+# 30.3 ps at SS (40.9 at FF), but the block then missed hold at SS by 1.3 ps
+# at sign-off, since the timer's arrivals after swaps in one session differ
+# from a new session's by up to 8 ps; until that is understood the flow
+# leaves the tree as built, as in run r12. The kit-update ECO never runs it.
+set swap_clock_balance [expr {[info exists ::env(SWAP_CLOCK_BALANCE)] && $::env(SWAP_CLOCK_BALANCE)}]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
