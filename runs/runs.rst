@@ -167,3 +167,15 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - 139,710 logic cells, 342,799 components with fill
      - 19,294
      - r12_slvt_repairs.rst
+   * - r13
+     - 8a50bd4 (RTL), 2f9cda4 to detailed route (inputs as r12's), swap tries on fc16e87 to 54ffa18, swap and final on 6586c08
+     - 4
+     - GDS and whole sign-off: SIGNOFF PASS, 27 checks (balance left out); with the clock balance (try 3) SIGNOFF FAIL on one hold path, -1.3 ps at SS
+     - +11.9 at sign-off; +20.4 at sign-off with the balance (try 3)
+     - 0.0
+     - +3.6 (+5.1 at SS) at sign-off
+     - 0
+     - 0 (routing and DRC checks); router left 2 markers
+     - 139,710 logic cells, 342,799 components with fill
+     - 19,294
+     - r13_clock_balance.rst

@@ -11,21 +11,25 @@ fakeram_256x128 macros and is signed off as one flat block.
 
 ![Routed block, signal metal M2 to M7 from the GDS, macros outlined](runs/r12_routed.png)
 
-The routed block of run r12: signal wires on M2 to M7 drawn from the GDS, and
-the ten RAM macros outlined (scripts/routed_picture.py).
+The routed block of run r12 (run r13's wires are the same): signal wires on
+M2 to M7 drawn from the GDS, and the ten RAM macros outlined
+(scripts/routed_picture.py).
 
 **Status: the frozen design passes sign-off; the plan's clock skew budget
-and the kit update are open.** The RTL is frozen (commit 8a50bd4) and its
-outline is fixed. Run r12 built it from a clean build folder to GDS
-(stages up to global route on the flow of commit ce14a7d, the detailed
-route on 7c16ffb, the swap and final stages on fec93c0), and the whole
-sign-off on that database, in both modes at SS, TT and FF with extracted
-parasitics, ended `SIGNOFF PASS rse: 28 passed` (signoff/pending of commit
-f4bc9cb). The project's own checks pass on it except the clock report,
-which holds core_clk's skew to the plan's 30 ps: it is 61.6 ps at SS and
-55.0 ps at FF on the extracted wires, listed in signoff/pending as an own
-row, so `make signoff` still ends with a failure. Figures below are r12's
-unless marked (runs/r12_slvt_repairs.rst).
+and the kit update are open, so the block is not signed off for hand-off.**
+The RTL is frozen (commit 8a50bd4) and its outline is fixed. Run r13 built
+it again from an empty build folder; its global and detailed route databases
+are byte for byte those of run r12. On the flow of commit 6586c08 (the
+clock balance left out), the whole sign-off of r13's final database, in
+both modes at SS, TT and FF with extracted parasitics, ended
+`SIGNOFF PASS rse: 27 passed` (setup +11.9 ps at SS, hold +3.6 ps at FF and +5.1 ps at SS, power 104.1 mW, the same figures as r12). The project's own checks pass on it except the clock
+report, which holds core_clk's skew to the plan's 30 ps: it is 61.6 ps at
+SS and 55.0 ps at FF on the extracted wires, listed in signoff/pending as an
+own row, so `make signoff` still ends with a failure. A balance of the
+clock tree by threshold flavour on the extracted wires (flow/clock_balance.tcl)
+brought it to 30.3 and 40.9 ps, but sign-off then found one hold path 1.3 ps
+short, and the balance is left out of the flow until the cause is found
+(runs/r13_clock_balance.rst). Figures below are r13's or r12's as marked.
 
 The flow closes timing before routing with SLVT open to the repairs and a
 30 ps setup margin (global route ends at +30.6 ps with no overflow), and
@@ -40,7 +44,7 @@ share every cell's layout.
 |---|---|---|
 | core_clk 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | +11.9 ps at SS, +129.9 ps at TT, +183.9 ps at FF (func); +5.8 ns in shift | sign-off, r12 |
 | hold at SS and FF | +5.1 ps at SS, +9.0 ps at TT, +3.6 ps at FF, both modes | sign-off, r12 |
-| clock skew within 30 ps at SS and FF, port registers included | 61.6 ps at SS, 55.0 ps at FF on extracted parasitics (missed, listed in signoff/pending); port registers 31.4 and 31.1 ps; sign-off's port skew 25.7 ps against 55.6 passes | scripts/clock_report.tcl on the r12 final database |
+| clock skew within 30 ps at SS and FF, port registers included | 61.6 ps at SS, 55.0 ps at FF on extracted parasitics (missed, listed in signoff/pending); port registers 31.4 and 31.1 ps; sign-off's port skew 25.7 ps against 55.6 passes. With the flavour balance (left out): 30.3 and 40.9 ps, port registers 25.7 and 29.8 ps | scripts/clock_report.tcl on the final databases of r12 and r13 (try 3) |
 | SRAM clock lead at least 45 ps at FF | 54.4 to 59.8 ps on all ten RAMs, extracted | scripts/clock_report.tcl, r12 |
 | no global-route overflow; routed with no open or short | overflow 0, 25.5% of tracks; routing and DRC checks clean (0 opens, 0 shorts, 0 rule violations; the router itself left 2 spacing markers) | r12, sign-off |
 | one 4 KiB leaf per 128 cycles (bound 132) | 128 at read latency 100 and 250 | bench workload and latency250 |
@@ -57,7 +61,7 @@ share every cell's layout.
 | mutants | 30 of 30 and 19 of 20 caught | signoff mutants in make ci |
 | static IR drop within 3% per rail | 1.39% VDD, 1.33% VSS (9.7 mV) at 104.1 mW | sign-off, r12 |
 | power on the workload | 104.1 mW at TT (macros 50.5, clock 21.9) | sign-off, r12 |
-| ECO for the kit update | scripts, ECO stage and its sign-off configuration written; on the r12 final database: no banned instance, setup -2.4 ps and hold +2.1 ps under the raised capacitance, +15.8 and +6.0 ps after the ECO repair (160 cells), changed nets not routed, no ECO sign-off | flow/eco.tcl on r12, stopped before its route |
+| ECO for the kit update | stages written and run up to their swap: no banned instance in the design, so no net routed; on r13's balanced database the raised capacitance read +1.5 ps of setup, and the ECO's flavour swaps (506 cells to SLVT, one slew driver) left +1.4 ps and no slew violation; no ECO views or sign-off | flow/eco.tcl and flow/vt_swap.tcl on r13 (try 3), runs/r13_clock_balance.rst |
 
 ## What is closed and what is open
 
@@ -81,28 +85,34 @@ Open (signoff/pending holds the clock skew row):
 
 * Clock skew on extracted parasitics is 61.6 ps at SS and 55.0 ps at FF
   against the plan's 30 ps, and the port registers' spread 31.4 and
-  31.1 ps. The tree is balanced on placement parasitics and was not
-  balanced again on the routed clock, so `make clock-report` fails on the
-  final database and `make signoff` fails with it. Sign-off's port skew
-  check passes (25.7 ps against 55.6).
-* Setup at SS is +11.9 ps on the extraction, short of the 40 ps aimed at
-  for the kit update, whose raised wire capacitance takes r12's database to
-  -2.4 ps. The swap stage stops at a setup floor of 10 ps, and
-  its hold step slowed 11 merge registers to mend hold on scan paths.
-* The kit-update ECO is not done. On r12's final database, extracted with
-  the raised capacitance, setup at SS reads -2.4 ps (tns -4.1 ps), hold
-  +2.1 ps, with 5 slew violations, and the database holds no banned cell
-  (the ECO stage of flow/eco.tcl, stopped before its route; its repair
-  reached +15.8 ps and +6.0 ps with 160 cells added or resized, before
-  the changed nets were routed; runs/r12_slvt_repairs.rst). Its route would use the held-net procedures,
-  which the router does not check for corner spacing against held wiring
-  (run r10). `make views` and `make check-views` (VIEWS PASS) were run on
-  r12's final database, not on an ECO database. The timing models leave
-  out the SDC's derates (write_timing_model does not apply them).
-* r12 is not one `make signoff` from a clean folder on one commit: the
-  stages up to global route were built on commit ce14a7d, the route on
-  7c16ffb, swap and final on fec93c0 (each later commit changed only the
-  stages it names; runs/r12_slvt_repairs.rst says how).
+  31.1 ps. The tree stage balances on placement parasitics, which differ
+  from the extraction by up to 50 ps from one register to another (mostly
+  the long wires into the clock gates; run r13). The balance by flavour on
+  the extracted wires (SWAP_CLOCK_BALANCE=1) reached 30.3 and 40.9 ps (port
+  registers 25.7 and 29.8 ps, RAM leads at least 48.9 ps at FF), but left
+  scan_in[11] 1.3 ps short of hold at SS at sign-off, because the timer's
+  arrivals after swaps in one session differ from a new session's by up to
+  8 ps, for a reason not found; and FF cannot balance by flavour alone,
+  since a flavour scales a cell's delay alike at both corners while the
+  spread left at FF is wire delay. `make clock-report` fails on the final
+  database, and `make signoff` with it. Sign-off's port skew check passes.
+* The kit-update ECO is not signed off. The ECO stages now change only
+  threshold flavours when the design holds no banned instance, which it
+  does not, so no net is routed. On r13's balanced database (try 3) the
+  raised capacitance read +1.5 ps of setup, +3.4 ps of hold and 5 slew
+  violations; the ECO's swap stage moved 506 cells to SLVT for setup and one
+  slew driver, and left setup at +1.4 ps (19 endpoints under the 20 ps
+  margin have nothing left to swap) and no slew violation. Its views, its
+  own checks and its sign-off were not run, the LEF and Liberty under views/
+  are not yet committed (signoff/rse_eco.toml names them), and the
+  integration notes describe the frozen design of r12. The timing models
+  leave out the SDC's derates (write_timing_model does not apply them).
+* Setup at SS is +11.9 ps on r12's sign-off, short of the 40 ps aimed at for
+  the kit update.
+* r13 is one build from an empty folder, but in several make runs on
+  several commits: the stages to detailed route on 2f9cda4, whose inputs
+  are unchanged since 7c16ffb, and the swap stage five times on the commits
+  of runs/r13_clock_balance.rst, the last 6586c08.
 * The detailed router needs about 48 GB at this size, whatever the thread
   count, the fill or the number of nets it routes (run r08): 2 hours
   17 minutes at 14 threads in r12, with up to 8 GiB of swap in use. Every
@@ -141,16 +151,16 @@ Everything runs from the repository root.
 |---|---|
 | `make ci` | the test command: model self-test, case check, sign-off of design, bench, coverage and mutants, the four-state run and the target checks, the flow through global placement with its checks, and the early sign-off run |
 | `make synth`, `floorplan`, `scan`, `global`, `place`, `cts`, `groute`, `droute`, `swap`, `final` | the flow stages, each saving a database under build/rse/; `final` also writes the DEF, netlist and GDS |
-| `make swap` | the stage between detailed route and final, on the extracted wires and with no wire changed: cells of paths short of 20 ps of setup and drivers of pins over the slew limit move to SLVT, and cells of paths short of 3 ps of hold move one flavour slower unless setup falls under 10 ps (build/rse/swap/swaps.rpt lists every change) |
+| `make swap` | the stage between detailed route and final, on the extracted wires and with no wire changed: cells of paths short of 20 ps of setup and drivers of pins over the slew limit move to SLVT, and cells of paths short of 3 ps of hold move one flavour slower unless setup falls under 10 ps (build/rse/swap/swaps.rpt lists every change with its reason); with SWAP_CLOCK_BALANCE=1 it first balances core_clk by the flavour of its tree cells (flow/clock_balance.tcl; not part of the flow, see the open items) |
 | `make repair`, `repair2`, `repair3`, `cleanup` | the post-route repair in rounds on the detailed route database: ports buffered, slew, setup and hold mended on extracted parasitics, the changed nets routed with every other net held, then the last round's marker nets, then the whole block routed again with no net held (runs r08 and r10; not part of `make final`) |
-| `make signoff` | every stage to GDS, the project's own checks and the whole sign-off run |
+| `make signoff` | every stage to GDS, then side by side the frozen design's own checks, clock report and sign-off run (`make signoff-frozen`) and the kit-update ECO's (`make eco-signoff`); SIGNOFF_FLAGS=--record records the figures |
 | `make checks` | floorplan, scan, utilization and SLVT checks on the placed database |
 | `make own-checks` | scan shift through every chain of the final netlist, four-state run, target checks |
 | `make views`, `make check-views` | the hand-off views of the final database (LEF abstract, Liberty at SS, TT and FF, SPEF, SDC of each mode) into build/rse/views/, and their own check |
-| `make eco`, `make eco-signoff` | the kit-update ECO on the final database (banned cells replaced, timing repaired under the raised wire capacitance), its own checks and its sign-off run |
+| `make eco`, `make eco-views`, `make eco-signoff` | the kit-update ECO on the final database (banned cells replaced and routed if any, then setup, slew and hold repaired under the raised wire capacitance by flavour, build/rse/eco_swap/eco_report.csv), its views into build/rse/views_eco/ (`make eco-views-commit` copies the LEF and Liberty to views/), its own checks and its sign-off run |
 | `make clock-report CLOCK_STAGE=cts` | clock insertion, skew and RAM lead at SS and FF, held to 30 ps and 45 ps |
 | `python3 model/gen_cases.py` | rebuild tests/cases from the reference model |
-| `signoff run signoff/rse.toml` | the full sign-off (run r12: SIGNOFF PASS, 28 checks) |
+| `signoff run signoff/rse.toml` | the full sign-off (run r12: SIGNOFF PASS, 28 checks; run r13: see the status) |
 
 A stage reruns when the content of its inputs changes. build/ may be a link to
 a folder elsewhere; nothing under it is committed.
