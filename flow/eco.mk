@@ -80,11 +80,21 @@ $(ECO)/$(DESIGN).gds: $(ECO)/$(DESIGN).odb
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(@D)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
 
-# No banned cell, macros in place, and every changed instance in the report
+# No banned cell, macros in place, and every changed instance in the report.
+# The check then runs once more on a copy of the report without its first
+# row, and must fail on it, naming that instance.
+ECO_BAD_REPORT := $(BUILD)/eco_swap/eco_report_missing_row.csv
 eco-check: $(ECO)/$(DESIGN).gds
 	python3 scripts/eco_check.py --banned $(KIT)/banned_cells.txt --netlist $(ECO)/$(DESIGN).v \
 	  --start-def $(BUILD)/final/$(DESIGN).def --def $(ECO)/$(DESIGN).def \
 	  --report $(BUILD)/eco_swap/eco_report.csv
+	missing=$$(python3 scripts/eco_report_drop_row.py $(BUILD)/eco_swap/eco_report.csv $(ECO_BAD_REPORT)) || exit 1; \
+	if python3 scripts/eco_check.py --banned $(KIT)/banned_cells.txt --netlist $(ECO)/$(DESIGN).v \
+	  --start-def $(BUILD)/final/$(DESIGN).def --def $(ECO)/$(DESIGN).def \
+	  --report $(ECO_BAD_REPORT) > $(ECO_BAD_REPORT).log 2>&1; then \
+	  echo "eco-check: passed a report without $$missing"; exit 1; fi; \
+	grep -F "FAIL $$missing " $(ECO_BAD_REPORT).log || { echo "eco-check: the failure does not name $$missing"; cat $(ECO_BAD_REPORT).log; exit 1; }; \
+	echo "eco-check: fails as it should on a report without $$missing"
 
 # The ECO's own checks and its sign-off run, in a folder of its own. The
 # clock report extracts with the raised capacitance. A failing check does not
