@@ -223,16 +223,20 @@ proc balance_flavours {inst} {
   return [list $vt $masters]
 }
 
-# The extracted wires read again. After flavour swaps the timer's arrivals
-# in the same session differed from those of a new session on the same
-# database and SPEF by up to 8 ps (run r13: 455.0 to 477.3 ps at SS against
-# 452.6 to 482.9), so every timing of the balance starts from the SPEF that
-# the stage names in balance_spef.
+# The constraints and the extracted wires read again before each timing.
+# The port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival), and that register is picked when the SDC is read: after
+# swaps in the tree the timer kept the old register, whose arrival no longer
+# sat at the mean, while a new session, as sign-off, picks another. On run
+# r13's final database with 1,380 tree cells swapped, the clock arrivals in
+# the session equalled a new session's to 0.01 ps, but setup read +12.24 ps
+# against +6.57 ps until the SDC was read again, and then +6.57 ps as well.
 proc balance_refresh {} {
   global corner_names
   if {![info exists ::balance_spef]} {
     utl::error FLOW 64 "balance_spef names no SPEF"
   }
+  read_constraints
   foreach corner $corner_names {
     read_spef -corner $corner $::balance_spef
   }

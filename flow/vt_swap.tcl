@@ -121,9 +121,11 @@ if {$swap_clock_balance} {
 }
 
 array set barred {}
-# Each round times the block on the SPEF read again, since the timer's view
-# after swaps in the same session was seen to drift (flow/clock_balance.tcl).
+# Each round reads the constraints and the SPEF again, so that the port
+# budgets count from the register that is nearest the mean clock arrival now,
+# as in a new session (flow/clock_balance.tcl, balance_refresh).
 proc swap_refresh {} {
+  read_constraints
   foreach corner $::corner_names {
     read_spef -corner $corner $::stage_dir/routed.spef
   }
