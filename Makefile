@@ -252,10 +252,13 @@ ci: model-test cases-check signoff-ci four-state targets ci-flow early
 # netlist, unknown outputs after reset (Icarus), and the targets that sign-off
 # does not measure
 NETLIST ?= $(BUILD)/final/$(DESIGN).v
+# The shift simulation's folder; the ECO's runs beside the frozen design's
+# in make signoff, so it names its own.
+SCAN_OUT ?= build/verif/scan_shift
 .PHONY: scan-shift four-state targets own-checks
 
 scan-shift:
-	scripts/scan_shift.sh $(NETLIST)
+	scripts/scan_shift.sh $(NETLIST) $(SCAN_OUT)
 
 four-state:
 	scripts/four_state.sh

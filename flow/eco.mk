@@ -102,7 +102,7 @@ eco-check: $(ECO)/$(DESIGN).gds
 eco-signoff: $(ECO)/$(DESIGN).gds $(BUILD)/clock.sum
 	status=0; \
 	$(MAKE) eco-views || status=1; \
-	$(MAKE) -k eco-check scan-shift NETLIST=$(ECO)/$(DESIGN).v || status=1; \
+	$(MAKE) -k eco-check scan-shift NETLIST=$(ECO)/$(DESIGN).v SCAN_OUT=build/verif/scan_shift_eco || status=1; \
 	ODB=$(ECO)/$(DESIGN).odb $(OPENROAD) scripts/utilization.tcl || status=1; \
 	ODB=$(ECO)/$(DESIGN).odb $(OPENROAD) scripts/slvt_share.tcl || status=1; \
 	STAGE_DIR=$(ECO) STAGE_INPUT=$(ECO)/$(DESIGN).odb REPORT=$(ECO)/clock_limits.rpt \
