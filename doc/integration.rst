@@ -3,13 +3,14 @@ Integration notes
 =================
 
 These notes are for whoever places the range scan engine (block ``rse``) in
-the chip. They list the views that the block hands over, how to join its
-supplies and clocks, what its ports expect, and the rules that the chip must
-keep. Figures are from the views of the run r12 database
-(build/rse/final/rse.odb of run r12), which passes sign-off before the kit
-update (see the README and the record of run r12). The views are rebuilt
-from the kit-update ECO's database before the hand-off, and the figures
-here then change a little.
+the chip. They describe the block after the kit-update ECO: the views that
+it hands over, how to join its supplies and clocks, what its ports expect,
+and the rules that the chip must keep. Figures are from run r14: the views
+that ``make eco-views`` built from the ECO's database (build/rse/eco/rse.odb),
+extracted with the kit update's raised wire capacitance, and the ECO's
+sign-off run (the README names the commit). The ECO changed only threshold
+flavours of cells in place, so outline, pins, supplies, layers, scan chains
+and resets are those of the frozen design.
 
 What is handed over
 ===================
@@ -17,26 +18,30 @@ What is handed over
 =========================  ===========================  ===================
 File                       Contents                     Made by, into
 =========================  ===========================  ===================
-rse.gds                    layout; the RAMs are empty   ``make final``,
-                           cells, as in the kit         build/rse/final/
-rse.def                    placed and routed block      ``make final``
-rse.v                      gate-level netlist, without  ``make final``
+rse.gds                    layout; the RAMs are empty   ``make eco``,
+                           cells, as in the kit         build/rse/eco/
+rse.def                    placed and routed block      ``make eco``
+rse.v                      gate-level netlist, without  ``make eco``
                            fill and taps
-rse.lef                    abstract: outline, pins,     ``make views``,
-                           obstructions                 build/rse/views/
-rse_SS.lib, rse_TT.lib,    timing model of the          ``make views``
-rse_FF.lib                 functional mode, one a
+rse.lef                    abstract: outline, pins,     ``make eco-views``,
+                           obstructions                 build/rse/views_eco/;
+                                                        committed in views/
+rse_SS.lib, rse_TT.lib,    timing model of the          ``make eco-views``;
+rse_FF.lib                 functional mode, one a       committed in views/
                            corner
-rse.spef                   extracted parasitics, the    ``make views``
+rse.spef                   extracted parasitics with    ``make eco-views``
+                           the raised capacitance, the
                            same for every corner
-rse_func.sdc,              the constraints of each      ``make views``
+rse_func.sdc,              the constraints of each      ``make eco-views``
 rse_shift.sdc              mode as the block was timed
 =========================  ===========================  ===================
 
 The corners are those of the kit's Liberty: SS at 0.63 V and 100 C, TT at
 0.70 V and 25 C, FF at 0.77 V and 0 C. The kit's extraction rules hold one
-model, so rse.spef serves all three; it is the extraction that sign-off
-makes. Each timing model was written in an OpenROAD session that held only
+model, so one rse.spef serves all three corners; it is extracted with the
+raised rules that scripts/scale_rc.py writes (+10% capacitance on M1 to M3,
++6% on M4 to M7), the same rules that the ECO's sign-off extracts with at
+every corner. Each timing model was written in an OpenROAD session that held only
 its own corner's Liberty, because with several corners loaded every model
 gets the slow corner's clock-to-output, which would hide hold misses at the
 top.
@@ -78,9 +83,10 @@ VSS     48      1.6          10 um    7.36          2.151 to 123.399
 The chip's grid joins them on M9 (or from the pad layer), at enough points
 along each strap that its own drop stays small: the IR-drop limit of 3% of
 the supply is shared between the chip and the block, since their drops add.
-The block's own static drop was 1.39% on VDD and 1.33% on VSS (9.7 mV) at
-104.1 mW at TT in run r12, fed over all its M9 pins; the chip's grid up to
-the block's pins therefore has about 1.6% of the supply left.
+The block's own static drop was 1.39% on VDD and 1.33% on VSS (9.7 mV, at
+a lane RAM) at 104.7 mW at TT in run r14's sign-off of the ECO's block, fed
+over all its M9 pins; the chip's grid up to the block's pins therefore has
+about 1.6% of the supply left.
 
 Routing layers
 ==============
@@ -97,27 +103,27 @@ reg_clk at 10 ns, asynchronous to core_clk. Both trees are inside the block,
 so the chip brings each clock to its pin and balances its own registers
 against the block's insertion. The models give that insertion as clock tree
 path arcs, from the clock pin to the register and RAM clock pins, on a rising
-edge, without derates. The least core_clk insertion is at a RAM
-(u_descent.u_cache.u_ptr0.u_ram), which the tree clocks ahead of the flops,
-and the most at a lane register:
+edge, without derates. The least core_clk insertion is at the RAMs, which the
+tree clocks ahead of the flops, and the most at a lane register:
 
 ==========  ======  ==============  ==============  ======================
 Clock       Corner  Insertion min   Insertion max   Mean at the registers,
                     (ps)            (ps)            as sign-off counts (ps)
 ==========  ======  ==============  ==============  ======================
-core_clk    SS      317.5           493.8           474.8
-core_clk    TT      244.8           383.2           359.6
-core_clk    FF      203.6           320.1           294.5
-reg_clk     SS      43.5            52.2            68.9
-reg_clk     TT      33.0            40.0            50.1
-reg_clk     FF      27.2            33.4            39.6
+core_clk    SS      323.7           503.7           483.3
+core_clk    TT      249.7           391.3           366.1
+core_clk    FF      207.7           327.0           299.8
+reg_clk     SS      43.7            52.5            69.6
+reg_clk     TT      33.2            40.2            50.5
+reg_clk     FF      27.3            33.6            39.9
 ==========  ======  ==============  ==============  ======================
 
 The mean in the last column is measured from an ideal clock source through the
 BUFx2 driver that the SDC puts on each input, which adds about 20 ps at SS;
 the models count from the pin itself. On the extracted wires the core_clk
-registers spread over 61.6 ps at SS (run r12), more than the 30 ps that the
-tree was built for.
+registers spread over 65.0 ps at SS and 58.0 ps at FF (run r14's
+clock report on the ECO's database), more than the 30 ps that the tree was
+built for; the block's own hold and setup are met with that spread.
 
 The models' own arcs, from the clock pin, at the smallest load of their
 tables:
@@ -126,12 +132,12 @@ tables:
 Clock       Corner  Clock to output    Input setup   Input hold
                     (ps)               at most (ps)  at most (ps)
 ==========  ======  =================  ============  ============
-core_clk    SS      538.8 to 678.4     78.3          372.3
-core_clk    TT      399.9 to 504.0     88.2          279.2
-core_clk    FF      320.0 to 404.3     105.0         227.6
-reg_clk     SS      153.5 to 228.2     73.1          2.5
-reg_clk     TT      108.6 to 160.5     45.1          3.8
-reg_clk     FF      83.2 to 123.8      32.1          7.9
+core_clk    SS      544.8 to 688.7     55.5          375.6
+core_clk    TT      404.0 to 511.8     68.4          281.9
+core_clk    FF      323.5 to 410.7     91.2          229.3
+reg_clk     SS      154.1 to 230.5     73.2          2.1
+reg_clk     TT      109.0 to 162.0     45.2          3.5
+reg_clk     FF      83.5 to 124.8      32.1          7.7
 ==========  ======  =================  ============  ============
 
 The large hold figures on core_clk inputs are the block's clock insertion: a
@@ -167,8 +173,8 @@ scan_en and scan_mode are held at 0 in function.
 
 rse_func.sdc and rse_shift.sdc hold these constraints written out flat, as
 the block was timed (clocks propagated). Their budgets name a register clock
-pin inside the block as reference (g_lane[1].u_lane.x2_suffix[144]$_SDFF_PP0_/CLK
-for core_clk, u_csr.csr_rdata[31]$_SDFFE_PN0P_/CLK for reg_clk), the one
+pin inside the block as reference (u_fill.in_data[411]$_DFFE_PP_/CLK for
+core_clk, u_csr.csr_rdata[13]$_SDFFE_PN0P_/CLK for reg_clk), the one
 nearest the mean at SS, TT and FF together, so they serve flat timing with
 rse.v and rse.spef. The sources are constraints/rse_func.sdc and
 rse_shift.sdc.
@@ -183,11 +189,35 @@ What the timing models hold
   The constant outputs (axi_arsize, axi_arburst, axi_arcache, axi_arprot,
   axi_arid[1], axi_araddr[5:0]) and the unread inputs (axi_rresp[0],
   cmd_data[511:450]) have none.
-* No derates, no uncertainty and no port driver: the chip applies its own.
-  The block's paths inside are not in the models.
+* No on-chip-variation derates, no uncertainty and no port driver:
+  write_timing_model does not apply the SDC's derates, so the chip applies
+  its own 5% (0.95 early and 1.05 late on cells and wires, as the block
+  itself was signed off) to the models' arcs, and its own uncertainty. The
+  block's paths inside are not in the models.
 * The RAMs (fakeram_256x128) have a typical view only, read at every corner.
   Sign-off derates them by 10%, but the models carry no derate, so any figure
   that rests on a RAM, such as the least core_clk insertion, is an estimate.
+
+Scan chains and shift
+=====================
+
+The block has 16 scan chains, scan_in[n] to scan_out[n]. Chains 0 to 14 run
+on core_clk with 1,393 or 1,394 flops each, chain 15 on reg_clk with 85
+flops (20,991 scan flops in all). The scan flop (SDFHx1) has only an
+inverted output, so chains 1, 5, 9, 13 and 15 invert from input to output
+and the others do not. To shift, hold scan_mode and scan_en at 1 and clock
+both clocks at 10 ns (100 MHz); a chain's output is known after as many
+shifts as it has flops, 1,394 at most. scan_mode also passes each raw reset
+pin through its synchronizer, and scan_en enables every clock gate.
+
+In shift mode the scan ports have 2000 ps of input and output delay against
+the 10 ns clocks (rse_shift.sdc), and the functional ports keep their
+functional budgets. scan_en changes only between shift bursts: the block
+bounds it by one shift period and checks no hold on it, so the tester must
+hold it steady for a period before and after a burst. Run r14's sign-off of
+the ECO's block met shift-mode setup with +5.82 ns at SS and hold with
++3.0 ps at FF (+10.4 ps at SS), and a shift simulation of the ECO's netlist
+(scripts/scan_shift.sh) passed all 16 chains.
 
 Resets
 ======
@@ -204,20 +234,19 @@ doc/interface.rst (Reset timing) say what each reset clears.
 Rebuilding the views
 ====================
 
-``make final`` writes the GDS, DEF and netlist. ``make views`` then writes
-the other views from build/rse/final/rse.odb into build/rse/views/, each in a
-short OpenROAD session with its own log there (lef.log, spef.log,
-lib_SS.log and so on), and ``make check-views`` checks them
-(scripts/check_views.py): every port of the DEF in each model with its
-direction and bus width, arcs on each port against its own clock, the FF
-model faster than TT and TT than SS, and the LEF's pins on the DEF's edges
-and layers. For another routed database, such as the kit-update ECO's, name
-the database, a folder, and the extraction rules that it was timed with::
-
-    make check-views VIEWS_ODB=build/rse/eco/rse.odb VIEWS_DIR=build/rse/eco_views \
-      VIEWS_RULES=build/rse/kit/rcx_patterns.rules
+``make eco`` runs the kit-update ECO on the frozen design's final database
+and writes the ECO's GDS, DEF and netlist into build/rse/eco/. ``make
+eco-views`` then writes the other views from build/rse/eco/rse.odb into
+build/rse/views_eco/, each in a short OpenROAD session with its own log there
+(lef.log, spef.log, lib_SS.log and so on), extracting with the raised rules,
+and checks them (scripts/check_views.py): every port of the DEF in each
+model with its direction and bus width, arcs on each port against its own
+clock, the FF model faster than TT and TT than SS, and the LEF's pins on the
+DEF's edges and layers. ``make eco-views-commit`` copies the LEF and the
+three models to views/, where the ECO's sign-off holds them equal to the
+built ones. ``make views`` and ``make check-views`` do the same for the
+frozen design's database (build/rse/final/rse.odb) into build/rse/views/.
 
 The rules never run a flow stage: a view is rebuilt when the database, its
-script or the constraints change. One after another the sessions take about
-20 minutes, with up to 5 GB of memory each; with ``make -j`` they take about
-17 GB together.
+script or the constraints change. In run r14 the ECO's views took about six
+minutes with three sessions side by side.

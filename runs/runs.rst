@@ -179,3 +179,15 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - 139,710 logic cells, 342,799 components with fill
      - 19,294
      - r13_clock_balance.rst
+   * - r14
+     - 8a50bd4 (RTL), r13's databases to detailed route, swap to sign-off on a38eab5
+     - 4
+     - frozen and kit-update ECO to GDS, views and whole sign-off: SIGNOFF PASS for both (28 and 30 checks); own clock report fails (pending row)
+     - +11.9 at sign-off; ECO +5.1 at sign-off (raised capacitance)
+     - 0.0
+     - +3.6 (+5.1 at SS) at sign-off; ECO +3.0 (+10.4 at SS)
+     - 0
+     - 0 (routing and DRC checks); no wire changed by the ECO
+     - 139,710 logic cells; ECO 525 resized
+     - 19,294
+     - r14_eco.rst
