@@ -64,9 +64,13 @@ hold at the stage's end         -0.3 ps            +1.65 ps
 The stage's final reading now equals a new session's (+18.99 ps and
 +1.65 ps in a new session on the stage's database). Its hold is still under
 the stage's 3 ps floor: scan_in[11]'s port buffer is already slowed to RVT
-and no further swap is left, and r13's try 3 showed that sign-off reads this
-path about 2.6 ps below the flow. The trial's sign-off was not run, for want
-of cores beside the run of record.
+and no further swap is left. A partial sign-off of the trial's final
+database (``signoff run signoff/rse.toml --only slack,clocks,electrical``,
+after the run of record) passed all three groups: setup +19.0 ps at SS,
+hold +0.5 ps at SS on scan_in[11] to u_descent.hit's SI pin (r13's try 3:
+-1.3 ps), clock and electrical checks clean. That is no whole sign-off, and
+0.5 ps of hold leaves no margin, so the balance stays out of the flow of
+record for now.
 
 The balance's own readings still differ from a new session's: on the
 trial's database with the 109 later swaps (setup, slew, hold) undone, a new
@@ -243,6 +247,7 @@ Not done
 * No ``make signoff`` from an empty build folder on one commit: the stages
   up to detailed route were r13's (about 3 hours with the router's
   2 h 20 min).
-* The trial's balance was not signed off, and the cause of the balance's
-  own in-session difference was not found.
+* The trial's balance had a partial sign-off only (slack, clocks,
+  electrical: pass, hold +0.5 ps), and the cause of the balance's own
+  in-session difference was not found.
 * The replacement of banned cells did not run (none in the design).

@@ -107,11 +107,12 @@ off for hand-off and release 1.0 is not made:
   the extraction by up to 50 ps from one register to another (mostly the
   long wires into the clock gates; run r13). A balance by flavour on the
   extracted wires (SWAP_CLOCK_BALANCE=1, left out of the flow) reached
-  27.0 ps at SS and 40.9 ps at FF in run r14's trial, but ends with hold at
-  +1.65 ps on scan_in[11], which sign-off read 2.6 ps lower in r13, and its
-  own in-session timing still differs from a new session's by about 2 ps
-  for a cause not found (run r14 found and fixed one cause: the port
-  budgets' reference register was not picked again after swaps). FF cannot
+  27.0 ps at SS and 40.9 ps at FF in run r14's trial; a partial sign-off of
+  that trial (slack, clocks, electrical) passed with setup +19.0 ps but hold
+  only +0.5 ps at SS on scan_in[11], and the balance's own in-session
+  timing still differs from a new session's by about 2 ps for a cause not
+  found (run r14 found and fixed one cause: the port budgets' reference
+  register was not picked again after swaps). FF cannot
   be balanced by flavour alone, since a flavour scales a cell's delay alike
   at both corners while the spread left at FF is wire delay. `make
   clock-report` fails on both databases, and `make signoff` with it.
