@@ -14,11 +14,12 @@ The port reference after swaps
 ==============================
 
 Run r13 found that after the clock balance's swaps the flow's timing and a
-new session's disagreed, and blamed the timer's arrivals. Three probes on
+new session's disagreed, and blamed the timer's arrivals. Two probes on
 r13's final database, each against a new session on the database that it
 wrote, with the same SPEF, found the clock arrivals equal:
 
-* 1,380 tree cells swapped at once (every third below the root): the
+* 1,380 tree cells swapped at once (every third tree cell two or more
+  levels below the root): the
   arrivals at all 20,906 core_clk registers equal to 0.01 ps at SS and FF,
   before and after ``sta::delays_invalid`` and a second read of the SPEF;
 * tree cells swapped in four rounds and the last round undone, with the
@@ -72,16 +73,23 @@ hold +0.5 ps at SS on scan_in[11] to u_descent.hit's SI pin (r13's try 3:
 0.5 ps of hold leaves no margin, so the balance stays out of the flow of
 record for now.
 
-The balance's own readings still differ from a new session's: on the
-trial's database with the 109 later swaps (setup, slew, hold) undone, a new
-session reads 452.7 to 479.7 ps at SS where the balance's last pass read
-455.0 to 477.3 ps. The probes above, which swap the same kinds of cells,
-show no such difference, so the cause lies in something that the balance's
-session does and the probes do not; it was not found. The balance therefore
-stays out of the flow, and the skew target stays open with r12's figures
-(61.6 ps at SS, 55.0 ps at FF). At FF the balance cannot close it in any
-case (40.9 ps): a flavour scales a cell's delay alike at both corners,
-while the spread left at FF is wire delay.
+A third probe ran the balance alone on r13's routed database (flow/clock_balance.tcl's
+procedures in a scratch session), wrote the
+database and read it in a new session with the same SPEF: the balance's own
+last reading (455.0 to 477.2 ps at SS, 272.9 to 313.8 ps at FF), the
+reading after ``sta::delays_invalid``, the reading after the constraints and
+SPEF were read again, and the new session's all agree to 0.00 ps at every
+register. So the balance times its own database correctly. On the trial's
+final database, though, a new session reads 452.7 to 479.7 ps at SS, with or
+without the stage's 109 later swaps (setup, slew and hold, undone by hand
+from swaps.rpt), where the trial's balance had read 455.0 to 477.3 ps. The
+two balance runs did not swap the same cells (pass 1: 1,498 and 1,469
+cells), so their end states differ, and the trial's gap of about 2.3 ps at
+both ends is not explained. The balance therefore stays out of the flow,
+and the skew target stays open with the flow's figures (61.6 ps at SS,
+55.0 ps at FF). At FF the balance cannot close it in any case (40.9 ps): a
+flavour scales a cell's delay alike at both corners, while the spread left
+at FF is wire delay.
 
 The kit-update ECO
 ==================

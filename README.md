@@ -109,10 +109,12 @@ off for hand-off and release 1.0 is not made:
   extracted wires (SWAP_CLOCK_BALANCE=1, left out of the flow) reached
   27.0 ps at SS and 40.9 ps at FF in run r14's trial; a partial sign-off of
   that trial (slack, clocks, electrical) passed with setup +19.0 ps but hold
-  only +0.5 ps at SS on scan_in[11], and the balance's own in-session
-  timing still differs from a new session's by about 2 ps for a cause not
-  found (run r14 found and fixed one cause: the port budgets' reference
-  register was not picked again after swaps). FF cannot
+  only +0.5 ps at SS on scan_in[11]. Run r14 found why the flow's timing
+  and a new session's had disagreed after swaps (the port budgets'
+  reference register was not picked again) and fixed it; a probe of the
+  balance alone then read the same in its session as in a new one, but on
+  the trial's final database a new session still reads the arrivals about
+  2.3 ps wider at each end than the trial's balance did, unexplained. FF cannot
   be balanced by flavour alone, since a flavour scales a cell's delay alike
   at both corners while the spread left at FF is wire delay. `make
   clock-report` fails on both databases, and `make signoff` with it.
