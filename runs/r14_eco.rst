@@ -3,9 +3,10 @@ Run r14: the kit-update ECO, its views and sign-off
 =====================================================
 
 Run r14 takes run r13's routed database (build folder of r13; the stages up
-to detailed route are byte for byte r12's) and runs again, on commit
-a38eab5, every stage after detailed routing: the swap stage and the final
-stage of the frozen design, then the kit-update ECO (kit, edit, cleanup,
+to detailed route are byte for byte r12's) and runs again every stage after
+detailed routing, from a working tree that was then committed unchanged as
+a27270e (the sign-off on a38eab5, which adds the committed views): the swap
+stage and the final stage of the frozen design, then the kit-update ECO (kit, edit, cleanup,
 swap, final, GDS), its views, and ``make signoff SIGNOFF_CORES=14
 SIGNOFF_FLAGS=--record``, which runs the frozen design's and the ECO's own
 checks and sign-off side by side with seven cores each.

@@ -180,7 +180,7 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - 19,294
      - r13_clock_balance.rst
    * - r14
-     - 8a50bd4 (RTL), r13's databases to detailed route, swap to sign-off on a38eab5
+     - 8a50bd4 (RTL), r13's databases to detailed route, swap to views on a27270e, sign-off on a38eab5
      - 4
      - frozen and kit-update ECO to GDS, views and whole sign-off: SIGNOFF PASS for both (28 and 30 checks); own clock report fails (pending row)
      - +11.9 at sign-off; ECO +5.1 at sign-off (raised capacitance)

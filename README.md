@@ -31,9 +31,10 @@ are listed below.
 
 The RTL is frozen (commit 8a50bd4) and its outline is fixed. Run r14 took
 run r13's routed database, whose stages up to detailed route are byte for
-byte run r12's, and ran every later stage again on commit a38eab5: the
-frozen design's swap and final stages, the kit-update ECO, its views and
-both sign-offs (runs/r14_eco.rst).
+byte run r12's, and ran every later stage again: the frozen design's swap
+and final stages, the kit-update ECO and its views from a working tree that
+was then committed unchanged as a27270e, and both sign-offs on a38eab5,
+which adds the views that they hold equal (runs/r14_eco.rst).
 
 The flow closes timing before routing with SLVT open to the repairs and a
 30 ps setup margin (global route ends at +30.6 ps with no overflow), and
