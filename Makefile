@@ -246,7 +246,7 @@ signoff-ci:
 early: $(BUILD)/global/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $< -j $(SIGNOFF_CORES)
 
-ci: model-test cases-check signoff-ci four-state targets ci-flow early
+ci: model-test cases-check check-eco-split signoff-ci four-state targets ci-flow early
 
 # Own checks that sign-off does not make: scan shift through every chain of a
 # netlist, unknown outputs after reset (Icarus), and the targets that sign-off

@@ -110,3 +110,43 @@ eco-signoff: $(ECO)/$(DESIGN).gds $(BUILD)/clock.sum
 	  $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN)_eco $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+# The split of banned three-group gates (flow/eco.tcl's split_cells) against
+# the kit's Liberty functions, on all input values; then once on a copy whose
+# AOI333 row joins with OR2 instead of NOR2, where it must fail.
+.PHONY: check-eco-split
+check-eco-split:
+	python3 scripts/check_eco_split.py --eco flow/eco.tcl --lib-dir $(PLATFORM_DIR)/lib/NLDM
+	@mkdir -p build/verif
+	sed 's/AOI333 {AO33x2 AND3x1 NOR2x1}/AOI333 {AO33x2 AND3x1 OR2x2}/' flow/eco.tcl > build/verif/eco_bad_split.tcl
+	@! cmp -s flow/eco.tcl build/verif/eco_bad_split.tcl || { echo "check-eco-split: the bad copy equals flow/eco.tcl"; exit 1; }
+	@if python3 scripts/check_eco_split.py --eco build/verif/eco_bad_split.tcl --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+	  > build/verif/eco_bad_split.log 2>&1; then echo "check-eco-split: passed a wrong split"; exit 1; fi
+	@grep -F "AOI333xp33: OR2x2(AO33x2(A, B), AND3x1(C)) differs" build/verif/eco_bad_split.log \
+	  || { echo "check-eco-split: the failure does not name AOI333xp33"; cat build/verif/eco_bad_split.log; exit 1; }
+	@echo "check-eco-split: fails as it should on a wrong split"
+
+# The replacement of banned cells, which the frozen design does not hold,
+# tried on a copy of its final database with 16 banned cells planted in it
+# (scripts/plant_banned.tcl). The edit stage replaces them and routes the
+# changed nets, the final stage's scripts write the DEF and netlist, and
+# scripts/eco_check.py holds the result to the planted copy: no banned cell,
+# macros in place, every changed instance in the report. Not part of make
+# signoff: the copy gets no cleanup route, no swap and no sign-off.
+PLANTED := $(BUILD)/eco_planted
+.PHONY: eco-planted
+eco-planted: $(BUILD)/final/$(DESIGN).odb $(KIT)/banned_cells.txt $(KIT)/rcx_patterns.rules $(KIT)/layer_rc.tcl
+	rm -rf $(PLANTED) && mkdir -p $(PLANTED)/copy $(PLANTED)/edit $(PLANTED)/final
+	STAGE_DIR=$(PLANTED)/copy STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb ECO_BANNED=$(KIT)/banned_cells.txt \
+	  $(OPENROAD) scripts/plant_banned.tcl 2>&1 | tee $(PLANTED)/copy/plant.log
+	STAGE_DIR=$(PLANTED)/edit STAGE_INPUT=$(PLANTED)/copy/$(DESIGN).odb ECO_RULES=$(KIT)/rcx_patterns.rules \
+	  SPEF_OUT=$(PLANTED)/edit/routed.spef $(OPENROAD) flow/extract_db.tcl 2>&1 | tee $(PLANTED)/edit/extract.log
+	scripts/check_memory.sh $(ROUTER_GIB)
+	STAGE_DIR=$(PLANTED)/edit STAGE_INPUT=$(PLANTED)/copy/$(DESIGN).odb ECO_BANNED=$(KIT)/banned_cells.txt \
+	  ECO_LAYER_RC=$(KIT)/layer_rc.tcl ECO_RULES=$(KIT)/rcx_patterns.rules \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PLANTED)/edit/$(DESIGN).log
+	STAGE_DIR=$(PLANTED)/final STAGE_INPUT=$(PLANTED)/edit/$(DESIGN).odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(PLANTED)/final/$(DESIGN).log
+	STAGE_DIR=$(PLANTED)/final STAGE_INPUT=$(PLANTED)/final/$(DESIGN).odb $(OPENROAD) flow/netlist.tcl 2>&1 | tee $(PLANTED)/final/netlist.log
+	python3 scripts/eco_check.py --banned $(KIT)/banned_cells.txt --netlist $(PLANTED)/final/$(DESIGN).v \
+	  --start-def $(PLANTED)/copy/$(DESIGN).def --def $(PLANTED)/final/$(DESIGN).def \
+	  --report $(PLANTED)/edit/eco_report.csv | tee $(PLANTED)/eco_check.log
