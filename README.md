@@ -76,7 +76,7 @@ marked.
 | mutants | 30 of 30 and 19 of 20 caught | same RTL | signoff mutants in make ci and sign-off r14 |
 | static IR drop within 3% per rail | 1.39% VDD, 1.33% VSS (9.7 mV) at 104.1 mW | 1.39% VDD, 1.33% VSS (9.7 mV) at 104.7 mW | sign-off, r14 |
 | power on the workload | 104.1 mW at TT | 104.7 mW at TT | sign-off, r14 |
-| kit update: no banned cell, equal logic, macros unmoved, every change reported | n/a | no banned instance in the design before or after (none to replace); 525 cells resized in place (520 setup, 4 hold, 1 slew), none added, removed or moved, no net rerouted; macros unmoved; report complete | scripts/eco_check.py and sign-off's frozen check, r14 |
+| kit update: no banned cell, equal logic, macros unmoved, every change reported | n/a | no banned instance in the design before or after (none to replace); 525 cells resized in place (520 setup, 4 hold, 1 slew), none added, removed or moved, no net rerouted; macros unmoved; report complete; on a copy with 16 planted banned cells all were replaced and routed, report complete (run r16) | scripts/eco_check.py and sign-off's frozen check, r14; `make eco-planted`, r16 |
 
 ## What is closed and what is open
 
@@ -108,7 +108,7 @@ off for hand-off and release 1.0 is not made:
 * Clock skew on extracted parasitics is 61.6 ps at SS and 55.0 ps at FF
   (frozen) and 65.0 and 58.0 ps (ECO) against the plan's 30 ps, and the
   port registers' spread 31.4 and 31.1 ps (frozen), 32.1 and 32.6 ps
-  (ECO). Three attempts have missed it, so it stays in signoff/pending with
+  (ECO). Four attempts have missed it, so it stays in signoff/pending with
   these figures. The tree stage balances on placement parasitics, which
   differ from the extraction by up to 50 ps from one register to another
   (mostly the long wires into the clock gates; run r13). A balance by
@@ -122,18 +122,36 @@ off for hand-off and release 1.0 is not made:
   not converge: after a round of padding a new route of the block moved the
   wires into the lane clock gates and the stacked delay chains by up to
   18.5 ps, so each round missed by up to a step, and in four rounds the
-  latest register rose 31 ps past its target with 1,763 buffers added. The
-  next attempt would feed the clock gates over short buffered wires and pad
-  with routes that stay put (runs/r15_clean_build.rst). `make clock-report`
-  fails on both databases, and `make signoff` with it. Sign-off's port
-  skew check passes.
+  latest register rose 31 ps past its target with 1,763 buffers added
+  (runs/r15_clean_build.rst). Repeaters on the tree's long wires (run r16,
+  not in the flow; runs/r16_repeaters.rst) aimed at what a flavour cannot
+  move: on r15's extracted wires the wire into lanes 2 and 3's clock gates
+  takes 47 ps at SS and 44 ps at FF, and wires keep their delay at FF where
+  cells fall to 0.54 of theirs. Put on the routed tree, the repeaters and
+  the reroute left 176.2 and 137.2 ps; put in the tree stage (beyond 60 um)
+  and judged at global route, 73.5 and 69.2 ps on its parasitics against
+  the flow's 59.0 and 55.6, because a repeater at the far end of a long
+  wire does not shorten it and the placement estimate still misses the
+  global route's wire delays by 9.9 ps (standard deviation) from register
+  to register. Not tried: clock gates placed beside the buffers that feed
+  them, so that the long wires lie inside each gate's own tree.
+  `make clock-report` fails on both databases, and `make signoff` with it.
+  Sign-off's port skew check passes.
 * The setup margin at SS is +11.9 ps on the frozen design (+40 ps was
   aimed at for the kit update), and the ECO's is +5.1 ps: its swap stage
   left 9 endpoints under its 20 ps margin with every cell on their paths
   already SLVT.
-* The replacement of banned cells has not run on this design, which holds
-  none; it was last exercised in r07, on a copy with 16 planted banned
-  instances and the ECO script of that time, not routed.
+* The replacement of banned cells has not run on the design itself, which
+  holds none. `make eco-planted` (run r16) runs the ECO's edit stage on a
+  copy of the frozen final database with 16 banned cells planted in place
+  of cells of equal logic (scripts/plant_banned.tcl): all 16 were replaced
+  (the four AO333 and two OA333 split into three cells each), their 74
+  nets and the 132 nets crossing the new cells routed with every other net
+  held, the router leaving no marker, and
+  scripts/eco_check.py passed on the result. The copy had no cleanup route,
+  swap stage, equivalence check or sign-off; its setup under the raised
+  capacitance read -12.0 ps before any swap. The split table is held to the
+  kit's Liberty functions by scripts/check_eco_split.py (`make ci`).
 * The detailed router needs about 48 GB at this size, whatever the thread
   count, the fill or the number of nets it routes (run r08): 2 hours
   5 minutes at 14 threads in r15 (2 h 20 min in r13, beside other runs),
@@ -173,7 +191,7 @@ Everything runs from the repository root.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, case check, sign-off of design, bench, coverage and mutants, the four-state run and the target checks, the flow through global placement with its checks, and the early sign-off run |
+| `make ci` | the test command: model self-test, case check, the ECO's split of three-group gates against the kit's functions (`make check-eco-split`, which must also fail on a wrong split), sign-off of design, bench, coverage and mutants, the four-state run and the target checks, the flow through global placement with its checks, and the early sign-off run |
 | `make synth`, `floorplan`, `scan`, `global`, `place`, `cts`, `groute`, `droute`, `swap`, `final` | the flow stages, each saving a database under build/rse/; `final` also writes the DEF, netlist and GDS |
 | `make swap` | the stage between detailed route and final, on the extracted wires and with no wire changed: cells of paths short of 20 ps of setup and drivers of pins over the slew limit move to SLVT, and cells of paths short of 3 ps of hold move one flavour slower unless setup falls under 10 ps (build/rse/swap/swaps.rpt lists every change with its reason); with SWAP_CLOCK_BALANCE=1 it first balances core_clk by the flavour of its tree cells (flow/clock_balance.tcl; not part of the flow, see the open items) |
 | `make repair`, `repair2`, `repair3`, `cleanup` | the post-route repair in rounds on the detailed route database: ports buffered, slew, setup and hold mended on extracted parasitics, the changed nets routed with every other net held, then the last round's marker nets, then the whole block routed again with no net held (runs r08 and r10; not part of `make final`) |
@@ -182,6 +200,7 @@ Everything runs from the repository root.
 | `make own-checks` | scan shift through every chain of the final netlist (`make scan-shift NETLIST=... SCAN_OUT=...` for another), four-state run, target checks |
 | `make views`, `make check-views` | the hand-off views of the final database (LEF abstract, Liberty at SS, TT and FF, SPEF, SDC of each mode) into build/rse/views/, and their own check |
 | `make eco`, `make eco-views`, `make eco-check`, `make eco-signoff` | the kit-update ECO on the final database (banned cells replaced and routed if any, then setup, slew and hold repaired under the raised wire capacitance by flavour, build/rse/eco_swap/eco_report.csv), its views into build/rse/views_eco/ with their check (`make eco-views-commit` copies the LEF and Liberty to views/), the ECO's check (no banned cell, macros in place, every changed instance in the report; then the same check must fail on a copy of the report without its first row), and all its own checks with its sign-off run |
+| `make eco-planted` | the kit-update ECO's edit stage on a copy of the final database with 16 banned cells planted (scripts/plant_banned.tcl), then the ECO's check against that copy, in build/rse/eco_planted/ (run r16; needs the router's memory) |
 | `make clock-report CLOCK_STAGE=cts` | clock insertion, skew and RAM lead at SS and FF, held to 30 ps and 45 ps |
 | `python3 model/gen_cases.py` | rebuild tests/cases from the reference model |
 | `signoff run signoff/rse.toml`, `signoff run signoff/rse_eco.toml --out build/signoff/rse_eco` | the full sign-off of the frozen design and of the kit-update ECO (run r14: SIGNOFF PASS, 28 and 30 checks) |
