@@ -4,8 +4,12 @@ Run r16: repeaters on the clock tree's long wires; banned cells planted
 
 Run r16 has two parts. The first is a fourth attempt at the clock skew
 target, on the cause that run r15 found: long, route-dependent wires into
-the lane clock gates. Three variants were tried on run r15's databases and
-stopped; none is part of the flow, whose databases stay r15's. The second
+the lane clock gates. Five variants were tried on run r15's databases
+(the tree builder's buffer distance, repeaters on the routed tree,
+repeaters in the tree stage, padding at global route with every route held,
+and the last two together), each judged at the tree stage, at global route
+or on the routed wires, and stopped; none was routed through to sign-off
+and none is part of the flow, whose databases stay r15's. The second
 runs the kit-update ECO's replacement of banned cells, with its route, on a
 copy of the frozen final database with 16 banned cells planted in it
 (``make eco-planted``, new), since the design holds none.
@@ -134,6 +138,85 @@ that the wire hands it. A repeater at the end of a long wire does not
 shorten it; one at every 40 to 60 um adds cells that the other branches
 must match.
 
+Variant 4: padding at global route with every route held
+========================================================
+
+Run r15's padding at global route failed because each round routed the
+whole block again, which moved the long wires. A scratch global route stage
+on r13's tree database (r15's; 8 threads) padded instead with every route
+held: each round opened an incremental route, padded on global-route
+parasitics (flow/clock_pad.tcl's procedures), legalized the new buffers
+with every other cell locked, and closed the incremental route with
+congestion allowed, so that only the new buffers' nets and the nets whose
+pins moved were routed. No overflow was reported. The scratch script is
+not committed; its padding loop is the one in runs/r16_midpoint_gr_pad.patch
+(flow/global_route.tcl there).
+
+=====  ===============  ================================================
+Round  buffers added    core_clk arrivals after the round, SS / FF
+=====  ===============  ================================================
+none                    508.5 to 567.7 (59.2) / 303.2 to 358.8 (55.6) ps
+1      681              529.0 to 572.6 (43.6) / 317.9 to 360.6 (42.7) ps
+2      580              545.5 to 578.1 (32.6) / 324.5 to 360.6 (36.1) ps
+3      138              548.0 to 578.1 (30.1) / 326.2 to 360.6 (34.4) ps
+4      13               547.7 to 578.1 (30.4) / 326.2 to 360.6 (34.4) ps
+5      1                548.7 to 578.1 (29.4) / 326.2 to 360.6 (34.4) ps
+6      0                the same
+=====  ===============  ================================================
+
+So with the routes held the padding converges, in five rounds and 1,413
+buffers (15 min 10 s, 4.5 GiB, before the stage's repairs; setup before
+them -85.5 ps). FF stays at 34.4 ps. On the padded database's global-route
+parasitics the spread of FF - 0.544 x SS is 28.0 ps (its wire part 30.8 ps):
+however well SS is balanced, FF cannot come under about 28 ps while the
+same wires carry it: clknet_1_1_0_core_clk (46.1 ps at SS into lanes 2 and
+3's gates), net24074 (41.0 ps), clknet_3_7_0_core_clk_regs (39.2 ps),
+clknet_3_7__leaf_descent_clk (35.7 ps) and the other level-3 nets of the
+ungated branch (21 to 28 ps).
+
+Variant 5: midpoint repeaters, then padding with routes held
+============================================================
+
+The two findings together made the last variant (runs/r16_midpoint_gr_pad.patch,
+on the trial branch, 12 threads, from r15's placement database): in the
+tree stage, a tree net with two or more loads whose far loads lie beyond
+60 um gets repeaters only on the way, at most 50 um apart (one at the
+midpoint up to 100 um), the far loads hanging on the last one; and the
+global route stage pads the tree again with every route held, as above,
+before its repairs. The swap stage would balance by flavour after the
+route.
+
+* Tree stage: 26 repeaters, 83 loads moved (the root's net24071, five
+  level-3 nets of the ungated branch, net24074, the gate feeds of lane 2
+  and 3 and of the descent, and leaf nets of the fill, dispatch, descent and
+  lane 3 trees); padding target 524.4 ps at SS and 326.8 ps at FF (the
+  flow's 503.7 and 315.8); setup -4.3 ps and hold +6.9 ps at its end
+  (the flow's -5.6 and +7.9); 10 min 13 s, 3.0 GiB.
+* Global route, core_clk on its parasitics:
+
+  =====  ===============  ================================================
+  Round  buffers added    arrivals after the round, SS / FF
+  =====  ===============  ================================================
+  none                    529.6 to 596.5 (66.9) / 315.1 to 372.8 (57.7) ps
+  1      437              541.3 to 599.8 (58.4) / 323.6 to 371.5 (47.9) ps
+  2      474              562.5 to 601.0 (38.5) / 339.9 to 373.4 (33.4) ps
+  3      235              574.3 to 604.0 (29.7) / 339.8 to 373.4 (33.5) ps
+  4      59               576.8 to 604.0 (27.2) / 341.3 to 373.4 (32.1) ps
+  5      33               577.5 to 604.0 (26.5) / 341.3 to 373.4 (32.1) ps
+  6      0                the same
+  =====  ===============  ================================================
+
+* The stage then stopped in its first repair (repair_design) on
+  ``[ERROR EST-0104] inconsistent parasitics state``, after 15 min 50 s at
+  4.5 GiB; setup before the repairs read -73.9 ps and hold -8.8 ps. The
+  database was not written, and the cause was not looked into.
+
+On global-route parasitics this variant ends at 26.5 ps at SS and 32.1 ps at
+FF, the nearest of all the variants, and FF is still over the budget before
+the route adds its own error (between r12's global route and extraction,
+up to 24 ps from register to register, standard deviation 2.4 ps at FF).
+It was not routed.
+
 What this leaves
 ================
 
@@ -141,11 +224,14 @@ The skew target stays open after four attempts: the tree padded on
 placement estimates (r12, r13), the balance by flavour on the extracted
 wires (r13, r14), padding again on global-route parasitics (r15), and
 repeaters on the tree's long wires (r16). signoff/pending keeps the flow's
-figures (r15). What the data of r16 points to, not tried: place the clock
-gates beside the level-1 buffers that feed them, so that the long wires lie
-inside each gate's own, symmetric tree, where padding sees them alike on
-every branch; and time the padding on global-route parasitics with routes
-that stay put between rounds.
+figures (r15). What the data of r16 points to: the padding converges on
+global-route parasitics once the routes are held, so SS can be brought
+within the budget there; FF cannot while a few long tree wires carry 20 to
+46 ps each, since a wire keeps its delay at FF and the padding's cells do
+not. Not tried: the clock gates placed beside the level-1 buffers that feed
+them, so that the long wires lie inside each gate's own, symmetric tree,
+with more repeaters on the remaining long nets; the stage's repairs after
+held-route padding (EST-0104 above); and the route of such a tree.
 
 The banned cells, planted
 =========================

@@ -204,13 +204,13 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - 19,294
      - r15_clean_build.rst
    * - r16
-     - 8a50bd4 (RTL); tree-stage repeaters on a trial branch from d6190df (runs/r16_tree_repeat.patch, not merged) from r15's placement database; post-route repeaters and the planted-cell ECO on r15's databases
+     - 8a50bd4 (RTL); tree-stage trials on a trial branch from d6190df (runs/r16_tree_repeat.patch and runs/r16_midpoint_gr_pad.patch, not merged) from r15's placement database; post-route repeaters and the planted-cell ECO on r15's databases
      - 4
-     - fourth skew attempt, judged at global route and stopped (skew on global-route parasitics 73.5 ps at SS and 69.2 ps at FF, against 59.0 and 55.6 for the flow); kit-update ECO's edit stage on a copy with 16 planted banned cells: all replaced and routed, eco_check PASS (no cleanup, swap or sign-off)
-     - +27.2 at global route (trial); planted copy -12.0 under the raised capacitance before any swap
+     - fourth skew attempt, five variants judged at the tree stage, at global route or on the routed wires and stopped (tree-stage repeaters: 73.5 and 69.2 ps on global-route parasitics against the flow's 59.0 and 55.6; padding at global route with routes held, with midpoint repeaters: 26.5 and 32.1 ps, its repairs stopped on EST-0104); kit-update ECO's edit stage on a copy with 16 planted banned cells: all replaced and routed, eco_check PASS (no cleanup, swap or sign-off)
+     - +27.2 at global route (variant 3); planted copy -12.0 under the raised capacitance before any swap
      - 0.0
-     - +10.0 at global route (trial); planted copy +2.2
-     - 0 at global route (trial, 25.6% of tracks)
+     - +10.0 at global route (variant 3); planted copy +2.2
+     - 0 at global route (variant 3, 25.6% of tracks)
      - planted copy: router left 0 markers (held nets, no cleanup route)
      - n/a
      - n/a
