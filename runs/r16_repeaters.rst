@@ -209,7 +209,15 @@ route.
 * The stage then stopped in its first repair (repair_design) on
   ``[ERROR EST-0104] inconsistent parasitics state``, after 15 min 50 s at
   4.5 GiB; setup before the repairs read -73.9 ps and hold -8.8 ps. The
-  database was not written, and the cause was not looked into.
+  database was not written. Two scratch probes on r13's tree database
+  (one round of held-route padding, then repair_design, 7 threads each):
+  with ``estimate_parasitics -global_routing`` alone before the repair, as
+  in the trial, EST-0104 again, also with no cell locked during the round;
+  with ``estimate_parasitics -placement`` and then ``-global_routing``, the
+  repair ran (138 slew violations, 237 buffers, as in the flow's stage).
+  So the estimate on placement parasitics clears whatever the incremental
+  rounds left marked invalid; the probe did not go on to the timing
+  repairs.
 
 On global-route parasitics this variant ends at 26.5 ps at SS and 32.1 ps at
 FF, the nearest of all the variants, and FF is still over the budget before
@@ -230,8 +238,8 @@ within the budget there; FF cannot while a few long tree wires carry 20 to
 46 ps each, since a wire keeps its delay at FF and the padding's cells do
 not. Not tried: the clock gates placed beside the level-1 buffers that feed
 them, so that the long wires lie inside each gate's own, symmetric tree,
-with more repeaters on the remaining long nets; the stage's repairs after
-held-route padding (EST-0104 above); and the route of such a tree.
+with more repeaters on the remaining long nets; the stage's timing repairs
+after held-route padding; and the route of such a tree.
 
 The banned cells, planted
 =========================

@@ -137,8 +137,9 @@ off for hand-off and release 1.0 is not made:
   converges (59.2 and 55.6 ps down to 29.4 and 34.4 ps on its parasitics,
   1,413 buffers), and with midpoint repeaters on the long tree nets to
   26.5 and 32.1 ps, but FF stays over the budget before the route adds its
-  own error, and that stage's repairs then stopped on EST-0104; none of
-  these was routed. Not tried: clock gates placed beside the buffers that
+  own error, and that stage's repairs then stopped on EST-0104 (a probe
+  found that an estimate on placement parasitics ahead of the global-route
+  one avoids it); none of these was routed. Not tried: clock gates placed beside the buffers that
   feed them, so that the long wires lie inside each gate's own tree.
   `make clock-report` fails on both databases, and `make signoff` with it.
   Sign-off's port skew check passes.
