@@ -219,11 +219,35 @@ route.
   rounds left marked invalid; the probe did not go on to the timing
   repairs.
 
-On global-route parasitics this variant ends at 26.5 ps at SS and 32.1 ps at
-FF, the nearest of all the variants, and FF is still over the budget before
-the route adds its own error (between r12's global route and extraction,
-up to 24 ps from register to register, standard deviation 2.4 ps at FF).
-It was not routed.
+The variant then ran again with that estimate after the padding rounds
+(a further trial commit; ``make final`` on the trial branch, 12 threads,
+the tree stage's database reused as its inputs were unchanged). The
+global route stage now ran to its end: 37 min 21 s at 4.7 GiB, the same
+six rounds and arrivals as above, then setup +29.9 ps and hold +8.5 ps
+after its repairs (the flow's +30.6 and +10.0), no overflow. On its
+database's global-route parasitics (scratch session):
+
+==========================  =====================  =====================
+Registers                   SS: range, mean (ps)   FF: range, mean (ps)
+==========================  =====================  =====================
+all core_clk                577.0 to 605.1 (28.1)  341.3 to 373.9 (32.6)
+lane 0 / lane 1 gate        mean 588.8 / 587.3     mean 350.7 / 350.9
+lane 2 / lane 3 gate        mean 586.3 / 587.2     mean 362.1 / 363.6
+ungated, descent, dispatch  mean 586.3, 589.6,     mean 351.4, 351.1,
+and fill                    586.2 and 587.1        347.9 and 350.7
+==========================  =====================  =====================
+
+SS is balanced to within 3.4 ps between groups; at FF lanes 2 and 3 come
+12 ps after the rest, the wire into their gates (one midpoint repeater on
+94 um) still carrying more delay than the padding's cells can match at FF.
+This is the nearest of all the variants, and FF is still over the budget
+before the route adds its own error (between r12's global route and
+extraction, up to 24 ps from register to register, standard deviation
+2.4 ps at FF).
+
+A detailed route of this database started at 08:42 on the trial branch
+(``make final``: route, swap stage with the balance by flavour, final
+stage, clock report); it had not ended when this record was written.
 
 What this leaves
 ================

@@ -136,10 +136,11 @@ off for hand-off and release 1.0 is not made:
   to register. Padding again at global route with every route held
   converges (59.2 and 55.6 ps down to 29.4 and 34.4 ps on its parasitics,
   1,413 buffers), and with midpoint repeaters on the long tree nets to
-  26.5 and 32.1 ps, but FF stays over the budget before the route adds its
-  own error, and that stage's repairs then stopped on EST-0104 (a probe
-  found that an estimate on placement parasitics ahead of the global-route
-  one avoids it); none of these was routed. Not tried: clock gates placed beside the buffers that
+  26.5 and 32.1 ps; with an estimate on placement parasitics ahead of the
+  global-route one (without it the stage's repairs stopped on EST-0104)
+  the stage then ended at 28.1 and 32.6 ps, setup +29.9 ps and hold
+  +8.5 ps. FF stays over the budget before the route adds its own error:
+  lanes 2 and 3 come 12 ps late at FF behind the wire into their gates. Not tried: clock gates placed beside the buffers that
   feed them, so that the long wires lie inside each gate's own tree.
   `make clock-report` fails on both databases, and `make signoff` with it.
   Sign-off's port skew check passes.
