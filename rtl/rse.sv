@@ -186,7 +186,9 @@ module rse #(
     .busy            (dispatch_busy)
   );
 
-  assign busy = dispatch_busy | ~(&lane_idle);
+  // A lane is idle once its status beat has moved to the merge, which may
+  // still hold it at the port
+  assign busy = dispatch_busy | ~(&lane_idle) | rec_tvalid;
 
   // Descent with its node cache
   logic         node_ar_valid;
@@ -229,6 +231,7 @@ module rse #(
   logic [LANES-1:0][31:0] fill_page;
   logic [LANES-1:0][5:0]  fill_burst;
   logic [LANES-1:0]       fill_behind;
+  logic [LANES-1:0]       stage_drain;
   logic [LANES-1:0]       beat_valid;
   logic [255:0]           beat_data;
   logic                   beat_error;
@@ -267,6 +270,7 @@ module rse #(
     .fill_page     (fill_page),
     .fill_burst    (fill_burst),
     .fill_behind   (fill_behind),
+    .stage_drain   (stage_drain),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_error    (beat_error),
@@ -310,6 +314,7 @@ module rse #(
       .fill_burst    (fill_burst[i]),
       .fill_behind   (fill_behind[i]),
       .beat_valid    (beat_valid[i]),
+      .stage_drain   (stage_drain[i]),
       .beat_data     (beat_data),
       .beat_error    (beat_error),
       .rec_valid     (rec_valid[i]),

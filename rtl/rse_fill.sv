@@ -40,6 +40,7 @@ module rse_fill #(
   input  logic [LANES-1:0][31:0] fill_page,
   input  logic [LANES-1:0][5:0]  fill_burst,
   input  logic [LANES-1:0]       fill_behind,
+  input  logic [LANES-1:0]       stage_drain,
   output logic [LANES-1:0]       beat_valid,
   output logic [255:0]           beat_data,
   output logic                   beat_error,
@@ -47,7 +48,7 @@ module rse_fill #(
 );
 
   localparam int OUTSTANDING = 128;
-  localparam int STAGE_WORDS = 3;
+  localparam int STAGE_WORDS = 8;
 
   // Fixed AXI attributes: 32-byte beats, incrementing, bufferable and modifiable
   assign axi_arsize  = 3'd5;
@@ -299,9 +300,10 @@ module rse_fill #(
     end
   end
 
-  // Steering. Each lane's write staging drains one word per cycle, so its
-  // fill is tracked here exactly, one cycle ahead of the lane.
-  logic [LANES-1:0][1:0] stage_words;
+  // Steering. A lane's write staging waits while the lane reads its ring, so
+  // its words are counted here from the beats sent and the drains that the
+  // lane reports a cycle late. The count is never below the lane's own.
+  logic [LANES-1:0][3:0] stage_words;
   logic                  head_node;
   logic                  head_leaf;
   logic                  head_fits;
@@ -316,7 +318,7 @@ module rse_fill #(
     head_fits = 1'b0;
     for (int i = 0; i < LANES; i++) begin
       if (2'(i) == head_lane) begin
-        head_fits = {1'b0, stage_words[i]} - ((stage_words[i] != 2'd0) ? 3'd1 : 3'd0) + 3'd2 <= 3'(STAGE_WORDS);
+        head_fits = {1'b0, stage_words[i]} + 5'd2 <= 5'(STAGE_WORDS);
       end
     end
   end
@@ -341,11 +343,10 @@ module rse_fill #(
       end
       for (int i = 0; i < LANES; i++) begin
         if (send_leaf && 2'(i) == head_lane) begin
-          beat_valid[i]  <= 1'b1;
-          stage_words[i] <= stage_words[i] - ((stage_words[i] != 2'd0) ? 2'd1 : 2'd0) + 2'd2;
-        end else if (stage_words[i] != 2'd0) begin
-          stage_words[i] <= stage_words[i] - 2'd1;
+          beat_valid[i] <= 1'b1;
         end
+        stage_words[i] <= stage_words[i] + ((send_leaf && 2'(i) == head_lane) ? 4'd2 : 4'd0)
+                        - (stage_drain[i] ? 4'd1 : 4'd0);
       end
       node_open <= node_open + (node_transfer ? 2'd1 : 2'd0) - ((head_node && in_last[0]) ? 2'd1 : 2'd0);
     end
@@ -396,6 +397,9 @@ module rse_fill #(
       assert ((lane_transfer & (lane_transfer - 1'b1)) == '0);
       assert (!(burst_push && burst_count == 8'(OUTSTANDING)));
       assert (!(in_push && in_kept == 2'd2));
+      for (int i = 0; i < LANES; i++) begin
+        assert (!(stage_drain[i] && stage_words[i] == 4'd0));
+      end
     end
   end
 

@@ -1,10 +1,11 @@
 // Decode lane. It runs one scan at a time, from its first leaf to its status
 // beat. Leaf beats from the fill unit land in a 4 KiB ring (u_buf), and the
 // lane decodes one 16-byte word per cycle. The newest words are also kept in
-// flops, so a lane a few words behind decodes from there while writes go on,
-// and only a longer lag is read back from the macro between writes. Entries are
-// assembled from the word stream, their keys rebuilt and checked in a short
-// pipeline, and records wait in a four-entry queue for the merge.
+// flops, so a lane a few words behind decodes from there while writes go on.
+// A longer lag is read back from the macro, and the reads then come before the
+// writes, which wait in the staging. Entries are assembled from the word
+// stream, their keys rebuilt and checked in a short pipeline, and records wait
+// in a four-entry queue for the merge.
 module rse_lane (
   input  logic         clk,
   input  logic         rst_n,
@@ -29,10 +30,13 @@ module rse_lane (
   output logic         fill_behind,
 
   // Leaf beats, in the order the lane's bursts were issued. There is no
-  // ready: the fill unit sends a beat only when the write staging can take it.
+  // ready: the fill unit counts the staging's words from the beats that it
+  // sent and the words that stage_drain reports, and sends a beat only when
+  // the staging can take it.
   input  logic         beat_valid,
   input  logic [255:0] beat_data,
   input  logic         beat_error,
+  output logic         stage_drain,
 
   // Record and status beats, ready to go on the port. A beat moves on every
   // edge where rec_valid and rec_ready are both high. rec_many tells the
@@ -52,20 +56,18 @@ module rse_lane (
   localparam logic [7:0] ENTRY_FORMAT  = 8'h14;
   localparam logic [7:0] SIBLING_ORDER = 8'h15;
 
-  // The staging keeps the last 8 words that arrived. At three lanes a lane
-  // gets about 2/3 of a word per cycle, so a stall of k cycles puts it about
-  // 2k/3 words behind, and the lag then drains at 1/3 word per cycle. In
-  // streaming the longest stalls are a queue reservation of up to 4 cycles
-  // and the 3-cycle refill after a page change, about 5 words together, and
-  // a beat that lands in the same cycle adds 2.
+  // The staging keeps the last 8 words that arrived, written or not. A word
+  // older than that is in the macro, and a lane that has fallen that far
+  // behind reads it back in every cycle, holding its writes in the staging
+  // until the fill unit stops sending.
   localparam int STAGE_WORDS = 8;
   localparam int STAGE_BEATS = STAGE_WORDS / 2;
   localparam int STAGE_BITS  = $clog2(STAGE_WORDS);
 
-  // A lane counts as behind, and is throttled by the fill unit, only once a
-  // quarter of the ring is written and not yet decoded. A lane whose record
-  // queue is full also falls behind, and throttling it at the first word would
-  // starve it once the queue drains.
+  // A lane counts as behind, and gets fewer bursts, once a quarter of the ring
+  // is written and not yet decoded. A lane whose record queue is full falls
+  // behind, and taking its bursts away at the first word would starve it once
+  // the queue drains.
   localparam logic [9:0] BEHIND_WORDS = 10'd64;
 
   typedef enum logic [1:0] {
@@ -242,7 +244,8 @@ module rse_lane (
   logic       entry_stop;
   logic       pop;
   logic       queue_room;
-  logic       stall;
+  logic       queue_blocked;
+  logic       freeze;
   logic       act;
   logic       flush;
 
@@ -324,16 +327,16 @@ module rse_lane (
     end
   end
 
-  assign pop        = rec_valid & rec_ready;
-  assign queue_room = (queue_count != 3'd4) | pop;
-  assign act        = x3_valid;
-  assign flush      = act & (decide_end | decide_leave);
+  assign pop           = rec_valid & rec_ready;
+  assign queue_room    = (queue_count != 3'd4) | pop;
+  assign queue_blocked = (queue_count == 3'd4) & ~pop;
 
-  // Queue space is reserved before a word is decoded: every event already in
-  // the pipeline may still push a record, and the word may complete one more.
-  // The stages behind the word stage therefore never stop.
-  assign stall = ({1'b0, queue_count} - (pop ? 4'd1 : 4'd0) + (x1_valid ? 4'd1 : 4'd0)
-                  + (x2_valid ? 4'd1 : 4'd0) + (x3_valid ? 4'd1 : 4'd0)) > 4'd3;
+  // An entry that reaches the decide stage while the queue is full and not
+  // emptied holds the whole pipeline, word stage included. It is held whether
+  // or not it would push, so that the hold comes from registers only.
+  assign freeze = x3_valid & ~x3_header & queue_blocked;
+  assign act    = x3_valid & ~freeze;
+  assign flush  = act & (decide_end | decide_leave);
 
   // ------------------------------------------------------------------
   // Page streams and ring space
@@ -463,6 +466,8 @@ module rse_lane (
   logic       beat_drop;
   logic       beat_next;
   logic [6:0] beat_index;
+  logic         stage_keep_head;
+  logic         read_now;
   logic         stage_pop;
   logic         stage_write_now;
   logic [127:0] stage_word;
@@ -474,17 +479,21 @@ module rse_lane (
   assign beat_next     = next_started & ~next_offset[9];
   assign beat_index    = beat_next ? next_offset[7:1] : decode_offset[7:1];
 
-  // Words wait at most 3 cycles for the macro, as the fill unit counts them
+  // A word of a dropped page leaves the staging without the macro. A kept
+  // word waits while the word stage reads the macro.
   assign stage_count     = arrive_ptr - write_ptr;
-  assign stage_pop       = stage_count != 10'd0;
+  assign stage_keep_head = stage_keep[write_ptr[STAGE_BITS-1:1]];
+  assign stage_pop       = (stage_count != 10'd0) & ~(stage_keep_head & read_now);
   assign stage_word      = stage_data[write_ptr[STAGE_BITS-1:1]][{write_ptr[0], 7'd0} +: 128];
-  assign stage_write_now = stage_pop & stage_keep[write_ptr[STAGE_BITS-1:1]];
+  assign stage_write_now = stage_pop & stage_keep_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arrive_ptr <= '0;
-      write_ptr  <= '0;
+      arrive_ptr  <= '0;
+      write_ptr   <= '0;
+      stage_drain <= 1'b0;
     end else begin
+      stage_drain <= stage_pop;
       if (beat_valid) begin
         arrive_ptr <= arrive_ptr + 10'd2;
       end
@@ -559,7 +568,6 @@ module rse_lane (
   logic [8:0]   fetch_index;
   logic         fetch_ok;
   logic         flop_now;
-  logic         read_now;
   logic       ram_ce;
   logic       ram_we;
   logic [7:0] ram_addr;
@@ -568,18 +576,17 @@ module rse_lane (
   assign in_stage    = ~lag_words[9] & (lag_words != 10'd0) & (lag_words <= 10'(STAGE_WORDS));
   assign in_ring     = ~lag_words[9] & (lag_words > 10'(STAGE_WORDS));
   assign stage_fetch = stage_data[fetch_ptr[STAGE_BITS-1:1]][{fetch_ptr[0], 7'd0} +: 128];
-  assign fetch_ok    = (state == S_RUN) & ~stall & ~flush & ~fetch_index[8];
+  assign fetch_ok    = (state == S_RUN) & ~freeze & ~flush & ~fetch_index[8];
 
   // A word still in the staging is decoded from the flops in any cycle, unless
-  // a macro read lands then. An older word is read from the ring in a cycle
-  // without a write.
+  // a macro read lands then. An older word is read from the ring, and the
+  // read takes the single port ahead of the staging's write.
   assign flop_now = fetch_ok & in_stage & ~read_valid;
-  assign read_now = fetch_ok & in_ring & ~stage_write_now;
+  assign read_now = fetch_ok & in_ring;
 
-  // Writes have priority at the single port
   assign ram_ce   = stage_write_now | read_now;
   assign ram_we   = stage_write_now;
-  assign ram_addr = stage_write_now ? write_ptr[7:0] : fetch_ptr[7:0];
+  assign ram_addr = read_now ? fetch_ptr[7:0] : write_ptr[7:0];
 
   rse_sram u_buf (
     .clk   (clk),
@@ -610,7 +617,7 @@ module rse_lane (
       end else if (leave) begin
         fetch_ptr   <= decode_base_n;
         fetch_index <= '0;
-      end else if (stall && read_valid) begin
+      end else if (freeze && read_valid) begin
         // The word that lands now is dropped and read again
         fetch_ptr   <= read_addr;
         fetch_index <= {1'b0, read_index};
@@ -658,7 +665,7 @@ module rse_lane (
   logic [15:0]  header_used;
 
   assign word       = read_valid ? ram_rdata : stage_fetch;
-  assign word_go    = flop_now | (read_valid & ~stall & ~flush);
+  assign word_go    = flop_now | (read_valid & ~freeze & ~flush);
   assign word_index = read_valid ? read_index : fetch_index[7:0];
   assign word_error = decode_error_valid & (word_index[7:1] >= decode_error_beat);
 
@@ -708,7 +715,7 @@ module rse_lane (
   assign length_bad   = (length_value < 8'd20) | (length_value > 8'd44) | ({5'd0, length_value} > room);
   assign length_last  = {5'd0, length_value} == room;
 
-  assign bad_emit    = bad_pending & ~stall & ~flush;
+  assign bad_emit    = bad_pending & ~freeze & ~flush;
   assign header_used = word[79:64];
 
   always_ff @(posedge clk) begin
@@ -730,7 +737,7 @@ module rse_lane (
         bad_pending  <= 1'b0;
         x1_valid     <= complete & ~flush;
       end else begin
-        x1_valid <= complete | bad_emit;
+        x1_valid <= freeze ? x1_valid : (complete | bad_emit);
         if (bad_emit) begin
           bad_pending <= 1'b0;
         end
@@ -824,14 +831,16 @@ module rse_lane (
         end
       end
     end
-    x1_header       <= build_header;
-    x1_bad          <= bad_emit;
-    x1_first        <= build_first;
-    x1_last         <= build_header ? used_zero : build_last;
-    x1_error_first  <= bad_emit ? bad_error : build_error_first;
-    x1_error_second <= build_error_second;
-    x1_error_any    <= word_error;
-    x1_length       <= 6'(next_start - build_start);
+    if (!freeze) begin
+      x1_header       <= build_header;
+      x1_bad          <= bad_emit;
+      x1_first        <= build_first;
+      x1_last         <= build_header ? used_zero : build_last;
+      x1_error_first  <= bad_emit ? bad_error : build_error_first;
+      x1_error_second <= build_error_second;
+      x1_error_any    <= word_error;
+      x1_length       <= 6'(next_start - build_start);
+    end
   end
 
   // ------------------------------------------------------------------
@@ -879,24 +888,26 @@ module rse_lane (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       x2_valid <= 1'b0;
-    end else begin
+    end else if (!freeze) begin
       x2_valid <= x1_valid & ~flush;
     end
   end
 
   always_ff @(posedge clk) begin
-    x2_header       <= x1_header;
-    x2_bad          <= x1_bad;
-    x2_format       <= entry_format;
-    x2_last         <= x1_last;
-    x2_error_first  <= x1_error_first;
-    x2_error_second <= x1_error_second;
-    x2_error_any    <= x1_error_any;
-    x2_visible      <= ~is_greater({144'd0, entry_begin}, {144'd0, snapshot})
-                     & is_greater({144'd0, entry_end}, {144'd0, snapshot});
-    x2_shared       <= shared_clamped;
-    x2_suffix       <= (suffix & suffix_mask) >> {shared_clamped, 3'b000};
-    x2_locator      <= entry_locator;
+    if (!freeze) begin
+      x2_header       <= x1_header;
+      x2_bad          <= x1_bad;
+      x2_format       <= entry_format;
+      x2_last         <= x1_last;
+      x2_error_first  <= x1_error_first;
+      x2_error_second <= x1_error_second;
+      x2_error_any    <= x1_error_any;
+      x2_visible      <= ~is_greater({144'd0, entry_begin}, {144'd0, snapshot})
+                       & is_greater({144'd0, entry_end}, {144'd0, snapshot});
+      x2_shared       <= shared_clamped;
+      x2_suffix       <= (suffix & suffix_mask) >> {shared_clamped, 3'b000};
+      x2_locator      <= entry_locator;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -913,33 +924,35 @@ module rse_lane (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       x3_valid <= 1'b0;
-    end else begin
+    end else if (!freeze) begin
       x3_valid <= x2_valid & ~flush;
     end
   end
 
-  // Only the key closes a loop and must hold between entries
+  // The key closes a loop, so it is taken only from a valid entry
   always_ff @(posedge clk) begin
-    x3_header       <= x2_header;
-    x3_bad          <= x2_bad;
-    x3_format       <= x2_format;
-    x3_last         <= x2_last;
-    x3_error_first  <= x2_error_first;
-    x3_error_second <= x2_error_second;
-    x3_error_any    <= x2_error_any;
-    x3_visible      <= x2_visible;
-    x3_locator      <= x2_locator;
-    x3_ge_start     <= |versus_start;
-    x3_gt_start     <= versus_start[1];
-    x3_gt_end       <= above_end;
-    x3_ge_high      <= |versus_high;
-    x3_gt_high      <= versus_high[1];
-    if (x2_valid) begin
-      x3_key <= merged_key;
-    end
-    // The entries behind a header compare against its high key
-    if (x2_valid && x2_header && !flush) begin
-      high_key <= merged_key;
+    if (!freeze) begin
+      x3_header       <= x2_header;
+      x3_bad          <= x2_bad;
+      x3_format       <= x2_format;
+      x3_last         <= x2_last;
+      x3_error_first  <= x2_error_first;
+      x3_error_second <= x2_error_second;
+      x3_error_any    <= x2_error_any;
+      x3_visible      <= x2_visible;
+      x3_locator      <= x2_locator;
+      x3_ge_start     <= |versus_start;
+      x3_gt_start     <= versus_start[1];
+      x3_gt_end       <= above_end;
+      x3_ge_high      <= |versus_high;
+      x3_gt_high      <= versus_high[1];
+      if (x2_valid) begin
+        x3_key <= merged_key;
+      end
+      // The entries behind a header compare against its high key
+      if (x2_valid && x2_header && !flush) begin
+        high_key <= merged_key;
+      end
     end
   end
 
@@ -1098,8 +1111,9 @@ module rse_lane (
   assign rec_status = queue_status[0];
   assign rec_error  = queue_error[0];
 
-  // The gate stays open while a beat can still arrive, even for a dropped page
-  assign clk_req = (state != S_IDLE) | start | beat_valid | stage_pop;
+  // The gate stays open while a beat can still arrive, even for a dropped page,
+  // and for one edge after the staging empties, so that stage_drain falls
+  assign clk_req = (state != S_IDLE) | start | beat_valid | (stage_count != 10'd0) | stage_drain;
 
   // ------------------------------------------------------------------
   // Assertions
@@ -1164,7 +1178,7 @@ module rse_lane (
   always @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert (!(start && state != S_IDLE));
-      assert (stage_count - (stage_pop ? 10'd1 : 10'd0) + (beat_valid ? 10'd2 : 10'd0) <= 10'd3);
+      assert (stage_count - (stage_pop ? 10'd1 : 10'd0) + (beat_valid ? 10'd2 : 10'd0) <= 10'(STAGE_WORDS));
       assert (queue_count_n <= 3'd4);
       assert (!(push && queue_full[3] && !queue_move[3]));
       assert (held_words <= 10'd256);
@@ -1172,14 +1186,13 @@ module rse_lane (
         assert (index_check == {1'b0, fetch_index});
       end
 
-      // While the lane is not blocked (the word at the fetch pointer has
-      // arrived and the record queue has room), it decodes one 16-byte buffer
-      // word per cycle. Only a word older than the staging has to wait for a
-      // cycle without a write.
-      if (state == S_RUN && !stall && !flush && !fetch_index[8] && fetch_arrived) begin
-        if (arrive_ptr - fetch_ptr <= 10'(STAGE_WORDS) || !ram_we) begin
-          assert (word_go || read_now);
-        end
+      // One word per cycle. While the next word of the page has arrived, the
+      // lane decodes a word or reads one from the ring in every cycle, unless
+      // an entry waits on a full record queue that is not emptied. The cycle
+      // that leaves the page and the wait for that decision after the page's
+      // last word decode nothing of the page.
+      if (state == S_RUN && !freeze && !flush && !fetch_index[8] && fetch_arrived) begin
+        assert (word_go || read_now);
       end
       if (read_now) begin
         assert (fetch_written);
