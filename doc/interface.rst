@@ -82,9 +82,9 @@ ARBURST 1 (INCR), ARCACHE 4'b0011 and ARPROT 3'b000. ARADDR is
 ``{page, offset}`` with the offset a multiple of 64 for leaf bursts and 0 for
 node reads. Up to 128 leaf bursts and one node read are outstanding. Read data
 of one ID must return in issue order; data of the two IDs may interleave at
-any beat. RRESP of 2'b10 or 2'b11 is an error, 2'b00 and 2'b01 are good. The
-engine holds axi_rready low only while it is in reset or while a lane's write
-staging is full; a slave must not rely on axi_rready staying high.
+any beat. RRESP of 2'b10 or 2'b11 is an error, 2'b00 and 2'b01 are good.
+axi_rready is low in reset and until the first read after it, and while a
+lane's write staging is full. A slave must not rely on axi_rready staying high.
 
 Register port
 -------------
@@ -94,8 +94,8 @@ csr_addr and csr_wdata, and holds them stable until csr_ack rises. The engine
 raises csr_ack when the request has been served on core_clk; csr_rdata (for a
 read) and csr_error are valid while csr_ack is high. The host then drops
 csr_req, and the engine drops csr_ack. The host raises the next request only
-after csr_ack is low. Typical latency from csr_req to csr_ack is five reg_clk
-cycles.
+after csr_ack is low. Outside a core or register reset, csr_ack rises on the
+fourth reg_clk edge after the one that first samples csr_req high.
 
 A request to an address that is not in the map, or that is not a multiple of
 four, or a write to a read-only register, gives csr_error = 1 and changes
@@ -125,14 +125,17 @@ Address       Name               Kind  Reset       Contents
 0x3C          LAST_ERROR         RO    0           bits 7:0 code, bits 31:16
                                                    tag, of the last status
                                                    beat with an error
-0x40          NODE_FETCHES       RO    0           node reads issued, re-reads
-                                                   and re-fetches included
-0x44          LEAF_PAGES         RO    0           leaf pages streamed to
-                                                   lanes
+0x40          NODE_FETCHES       RO    0           node reads, counting
+                                                   re-reads and re-fetches
+0x44          LEAF_PAGES         RO    0           leaf pages whose first
+                                                   burst was queued for a
+                                                   lane
 ============  =================  ====  ==========  ===========================
 
-The counters wrap at 2^32 and count at the port handshake. BUSY is 1 while any
-accepted command has not sent its status beat. Unused bits read 0 and are
+The counters wrap at 2^32. SCANS_DONE, RECORDS_SENT and SCAN_ERRORS count at
+the record port handshake. NODE_FETCHES and LEAF_PAGES count a read when it is
+queued for the AR channel, which can be before its handshake. BUSY is 1 while
+any accepted command has not sent its status beat. Unused bits read 0 and are
 ignored on writes.
 
 Where requests meet

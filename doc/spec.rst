@@ -80,7 +80,8 @@ Bytes      Field
 =========  ================================================================
 0-3        page number of this leaf (u32)
 4          level (u8), must be 0
-5          flags (u8); bit 0 is set when the leaf has a right sibling
+5          flags (u8), where bit 0 is set when the leaf has a right
+           sibling and bits 7:1 are ignored
 6-7        entry count (u16)
 8-9        used bytes (u16), length of the entry area, at most 4032
 10-15      split version (u48)
@@ -159,7 +160,13 @@ leaf and cannot see the new ones, while a newer snapshot must ignore the
 entries left above the high key. Rules 2 and 3a give both without duplicates.
 The writer adds the new sibling's separator to the parent only once no
 snapshot older than W is in use, because a descent through the new separator
-would pass the old copies by.
+would pass the old copies by. Before a leaf is split again, the writer removes
+the copies that its previous split left behind, which it may do once no
+snapshot older than that split is in use.
+
+Each change to a leaf page becomes visible to reads at once, so that a read
+sees the old page or the new one. A new right sibling is written before the
+leaf that links to it.
 
 Checks that find an error end the scan at once with that error. Records sent
 before the error stay sent. Entry checks apply to the entries that the lane
@@ -198,9 +205,11 @@ Code  Name             Cause
 Checks of one node apply in the order page, format, level. A response error
 on any beat of a fetch wins over the other node checks, and the update version
 test comes next, so a torn fetch is fetched again before its page, format and
-level are judged. In a leaf, a response
-error on a beat that the lane reads wins over the checks of the data in it;
-the header checks apply in the order page, level, used bytes, sibling order.
+level are judged. In a leaf, an error response on either header beat wins
+over every header check, and the header checks apply in the order page, level,
+used bytes, sibling order. In the entries, a response error on a beat that the
+lane reads wins over the checks of the data in it. An error on a beat after the
+point where the scan ends is ignored.
 
 Command and record formats
 ==========================
@@ -334,8 +343,9 @@ long as its scan needs it. The lane parses the header as soon as words 0 to 3
 have landed, and asks for the right sibling at once when rule 4 will need it,
 so the next leaf streams in behind the one being decoded. When a lane leaves a
 page early (rule 2, rule 3b, an error, or the end of the entries), the fill
-unit issues no more bursts for that page and the lane drops the beats still
-owed.
+unit issues no more bursts for that page. Bursts already in the two-entry AR
+queue are still presented, and the lane drops their beats along with the
+others still owed to that page.
 
 A lane's free ring words are its credits. The fill unit issues bursts in
 round-robin order over the lanes with at least four free words and a page to
