@@ -929,6 +929,47 @@ def case_lanes():
     return case
 
 
+def case_lane_rate():
+    case = Case("lane_rate", 110)
+    rng = case.random
+    versions = Versions(rng, 8)
+
+    # 24 full leaves of 168 entries of 24 bytes, each key 4 bytes with no
+    # shared prefix, so every word of the entry area holds one record
+    groups = []
+    for leaf in range(24):
+        groups.append([Entry(bytes([0x40, leaf + 1]) + (index + 1).to_bytes(2, "big"), 10, VERSION_ALL_ONES,
+                             versions.next_locator(), shared=0)
+                       for index in range(168)])
+    chain = make_chain(case, groups, rng, exact_high=True)
+    assert all(len(model.encode_entries(leaf.entries)) == model.MAX_USED for leaf in chain.leaves)
+    put_chain(case, chain)
+
+    # One level 1 root over the first 16 leaves; the last eight are reached
+    # through the sibling links only.
+    chain.visible = [True] * 16 + [False] * 8
+    case.roots[0] = (build_levels(case, chain.parent_items(), 1, rng, (16, 16)), 1)
+
+    first = key_value(groups[0][0].key)
+    last = key_value(groups[-1][-1].key)
+    case.scan(0, first, last, 20)
+    case.scan(0, first, last, 5)
+    return case
+
+
+def case_status_wait():
+    case = Case("status_wait", 111)
+    rng = case.random
+    versions = Versions(rng, 8)
+    leaf = Leaf(case.page(), versions.live([b"\x40\x10", b"\x40\x20"]))
+    case.put_leaf(leaf)
+    case.roots[0] = (leaf.page, 0)
+
+    # A range that holds no entry, so the status beat is the scan's only beat
+    case.scan(0, key_value(b"\x01"), key_value(b"\x02"), 20)
+    return case
+
+
 def case_random(seed):
     case = Case("random_%d" % seed, 200 + seed)
     rng = case.random
@@ -975,6 +1016,8 @@ BUILDERS = {
     "invalidate": case_invalidate,
     "unstable": case_unstable,
     "lanes": case_lanes,
+    "lane_rate": case_lane_rate,
+    "status_wait": case_status_wait,
     "random_1": lambda: case_random(1),
     "random_2": lambda: case_random(2),
 }
