@@ -64,8 +64,8 @@
       "+test=unstable",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
       "+test=csr",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +seeds=2",
+      "+test=lane_rate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -245,6 +245,8 @@ module rse_tb;
   realtime level_leaf_time = 0.0;
   localparam int LEAF_WARMUP = 512;
   localparam int RECORD_WARMUP = 64;
+  bit measure_lane = 1'b0;
+  longint lane_record_cycles [$];
 
   // Checks and summaries
   function automatic void check(bit ok, string group, string text);
@@ -365,6 +367,9 @@ module rse_tb;
         else if (record_seen > RECORD_WARMUP)
           record_last_cycle = core_cycle;
       end
+
+      if (measure_lane && rec_tvalid && rec_tready && !rec_tuser[0])
+        lane_record_cycles.push_back(core_cycle);
 
       if (rec_tvalid && rec_tready && rec_tlast)
         active--;
@@ -1025,6 +1030,51 @@ module rse_tb;
       check_counters("latency 250");
     endtask
 
+    // One scan alone, every entry a record. Cut through, a lane decodes one buffer word in each cycle,
+    // which here is 168 records in 256 cycles, and the leaf bound leaves 132 cycles for 128.
+    task lane_alone(int latency, string figure);
+      int count;
+      int first;
+      int last;
+      longint cycles;
+      longint records;
+      u_memory.latency = latency;
+      lane_record_cycles.delete();
+      measure_lane = 1'b1;
+      run_one(0, 1, $sformatf("lane alone at latency %0d", latency));
+      measure_lane = 1'b0;
+      count = lane_record_cycles.size();
+      check(count >= 1000, "figures", $sformatf("lane alone at latency %0d: only %0d records", latency, count));
+      if (count < 1000)
+        return;
+
+      first = count / 4;
+      last = 3 * count / 4;
+      records = longint'(last - first);
+      cycles = lane_record_cycles[last] - lane_record_cycles[first];
+      $display("lane alone at latency %0d: %0d records in %0d cycles over the middle half of the scan", latency,
+               records, cycles);
+      $display("FIGURE %s %0.1f", figure, 100.0 * real'(records) / real'(cycles));
+      check(records * 256 * 132 >= cycles * 168 * 128, "figures",
+            $sformatf("lane alone at latency %0d: %0.1f records per 100 cycles, the bound is 63.6", latency,
+                      100.0 * real'(records) / real'(cycles)));
+    endtask
+
+    task test_lane_rate();
+      longint start;
+      setup_case("lane_rate", 1'b0);
+      enable();
+      lane_alone(60, "lane_record_pct");
+      lane_alone(200, "lane_record_pct_latency200");
+
+      // Nothing visible: only the buffer words limit the scan.
+      u_memory.latency = 60;
+      start = core_cycle;
+      run_one(1, 1, "lane alone with nothing visible");
+      $display("lane alone with nothing visible: %0d cycles for %0d leaves", core_cycle - start, leaves[1]);
+      check_counters("lane rate");
+    endtask
+
     task test_stalls();
       u_memory.latency = 100;
       setup_case("workload", 1'b0);
@@ -1617,25 +1667,68 @@ module rse_tb;
       wait_idle("scans after ENABLE returns");
       run_scans(65, scan_count - 1, 4, 1, "basic after register traffic", 4);
       check_counters("registers");
+      status_wait();
     endtask
 
-    // Random trees, scans and port timing
-    task test_random();
-      string name;
-      name = $sformatf("random_%0d", seed);
-      u_memory.latency = 20 + int'($urandom_range(230));
-      u_memory.ar_gap_pct = int'($urandom_range(40));
-      u_memory.r_gap_pct = int'($urandom_range(30));
-      u_memory.random_interleave = 1'b1;
-      u_record.ready_pct = 50 + int'($urandom_range(50));
-      u_command.gap_pct = int'($urandom_range(50));
-      $display("random: latency %0d, arready gaps %0d%%, rvalid gaps %0d%%, rec_tready %0d%%",
-               u_memory.latency, u_memory.ar_gap_pct, u_memory.r_gap_pct, u_record.ready_pct);
-      setup_case(name, 1'b0);
+    // BUSY holds while a status beat waits at the record port. The scan's range holds no entry, so
+    // the status beat is its only beat.
+    task status_wait();
+      logic [31:0] value;
+      longint beats;
+      int waited;
+      setup_case("status_wait", 1'b0);
       enable();
-      run_scans(0, 19, 1, 1, "random one at a time");
-      run_scans(20, scan_count - 1, 1 + int'($urandom_range(5)), 1, "random");
-      check_counters("random");
+      hold_records(1'b1);
+      repeat (4) @(posedge core_clk);
+      beats = u_record.beats_checked;
+      start_scan(0, 1);
+      waited = 0;
+      while (rec_tvalid !== 1'b1 && waited < STALL_CYCLES) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      check(rec_tvalid === 1'b1 && rec_tlast === 1'b1 && rec_tuser[0] === 1'b1, "busy",
+            $sformatf("no status beat offered within %0d cycles", waited));
+      repeat (200) @(posedge core_clk);
+      reg_read(STATUS, value);
+      $display("status wait: STATUS reads %h, the status beat offered since 200 cycles before the read", value);
+      check(value === {20'h0, 4'(lanes), 8'h01}, "busy",
+            $sformatf("STATUS reads %h while the status beat waits at the record port, expected %h", value,
+                      {20'h0, 4'(lanes), 8'h01}));
+      check(rec_tvalid === 1'b1 && u_record.beats_checked == beats, "busy",
+            "the status beat was withdrawn or transferred with rec_tready low");
+
+      // BUSY falls once the beat has transferred.
+      hold_records(1'b0);
+      wait_idle("status beat released");
+      reg_expect(STATUS, {20'h0, 4'(lanes), 8'h00}, "busy");
+      check_counters("status wait");
+    endtask
+
+    // Random trees, scans and port timing, for +seeds cases from +seed on. Each case reseeds, so its
+    // settings are those of a run of its seed alone.
+    task test_random();
+      int seeds;
+      if (!$value$plusargs("seeds=%d", seeds))
+        seeds = 1;
+      for (int case_seed = seed; case_seed < seed + seeds; case_seed++) begin
+        string name;
+        name = $sformatf("random_%0d", case_seed);
+        void'($urandom(case_seed));
+        u_memory.latency = 20 + int'($urandom_range(230));
+        u_memory.ar_gap_pct = int'($urandom_range(40));
+        u_memory.r_gap_pct = int'($urandom_range(30));
+        u_memory.random_interleave = 1'b1;
+        u_record.ready_pct = 50 + int'($urandom_range(50));
+        u_command.gap_pct = int'($urandom_range(50));
+        $display("random %0d: latency %0d, arready gaps %0d%%, rvalid gaps %0d%%, rec_tready %0d%%", case_seed,
+                 u_memory.latency, u_memory.ar_gap_pct, u_memory.r_gap_pct, u_record.ready_pct);
+        setup_case(name, 1'b0);
+        enable();
+        run_scans(0, 19, 1, 1, "random one at a time");
+        run_scans(20, scan_count - 1, 1 + int'($urandom_range(5)), 1, "random");
+        check_counters(name);
+      end
     endtask
 
   endclass
@@ -1684,6 +1777,7 @@ module rse_tb;
       "resets": bench.test_resets();
       "csr": bench.test_csr();
       "random": bench.test_random();
+      "lane_rate": bench.test_lane_rate();
       default: stop($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
