@@ -693,6 +693,11 @@ module rse_own_tb;
   real figure_alone_write = -1.0;
   real figure_alone_decode = -1.0;
   int  lanes_alone = 0;
+  real figure_record_write = -1.0;
+  real figure_record_decode = -1.0;
+  int  record_decoded = 0;
+  int  record_cycles = 0;
+  int  lanes_record = 0;
   int  status_base = 0;
 
   task automatic test_four_state(int scan);
@@ -715,42 +720,67 @@ module rse_own_tb;
       $display("FOUR-STATE FAIL: %0d unknown outputs, %0d other failures", unknowns, failures);
   endtask
 
-  task automatic test_targets();
-    int alone;
-    int streaming;
+  // One scan on an idle engine, with the words that its lane wrote and
+  // decoded from the first to the last of each
+  task automatic lane_alone(input int scan, input string what, output int lanes_ran, output int writes,
+                            output int write_cycles, output int decoded, output int decode_cycles);
     int target;
-    int write_cycles;
-    int decode_cycles;
-
-    // One scan alone over 48 leaves, then all fill-bound scans together
-    alone = -1;
-    streaming = 0;
-    for (int scan = 0; scan < scan_count; scan++)
-      if (phases[scan] == 4'd0) begin
-        if (alone < 0)
-          alone = scan;
-        streaming++;
-      end
-    if (alone < 0) begin
-      $display("FAIL: the case has no fill-bound scans");
-      failures++;
-      return;
-    end
+    lanes_ran = 0;
     open_window();
-    start_scan(alone);
+    start_scan(scan);
     target = status_beats + 1;
     wait_done(target, 100000);
     window_open = 1'b0;
     for (int lane = 0; lane < LANES; lane++)
       if (write_first[lane] >= 0) begin
+        writes        = int'(window_writes[lane]);
         write_cycles  = write_last[lane] - write_first[lane] + 1;
+        decoded       = int'(window_decoded[lane]);
         decode_cycles = decode_last[lane] - decode_first[lane] + 1;
-        $display("lane %0d alone: %0d words written in %0d cycles, %0d decoded in %0d cycles", lane,
-                 window_writes[lane], write_cycles, window_decoded[lane], decode_cycles);
-        figure_alone_write  = real'(window_writes[lane]) / write_cycles;
-        figure_alone_decode = real'(window_decoded[lane]) / decode_cycles;
-        lanes_alone++;
+        $display("lane %0d alone, %s: %0d words written in %0d cycles, %0d decoded in %0d cycles", lane, what,
+                 writes, write_cycles, decoded, decode_cycles);
+        lanes_ran++;
       end
+  endtask
+
+  task automatic test_targets();
+    int alone;
+    int record_alone;
+    int streaming;
+    int target;
+    int writes;
+    int write_cycles;
+    int decoded;
+    int decode_cycles;
+
+    // One fill-bound scan alone over 48 leaves, one record-bound scan alone
+    // over 12 leaves, then all fill-bound scans together
+    alone = -1;
+    record_alone = -1;
+    streaming = 0;
+    for (int scan = 0; scan < scan_count; scan++) begin
+      if (phases[scan] == 4'd0) begin
+        if (alone < 0)
+          alone = scan;
+        streaming++;
+      end
+      if (phases[scan] == 4'd1 && record_alone < 0)
+        record_alone = scan;
+    end
+    if (alone < 0 || record_alone < 0) begin
+      $display("FAIL: the case lacks fill-bound or record-bound scans");
+      failures++;
+      return;
+    end
+    lane_alone(alone, "fill-bound", lanes_alone, writes, write_cycles, decoded, decode_cycles);
+    figure_alone_write  = real'(writes) / write_cycles;
+    figure_alone_decode = real'(decoded) / decode_cycles;
+
+    // Every entry is a record here and rec_tready stays high, so the lane
+    // must decode as it sends.
+    lane_alone(record_alone, "record-bound", lanes_record, writes, write_cycles, record_decoded, record_cycles);
+    figure_record_write  = real'(writes) / write_cycles;
+    figure_record_decode = real'(record_decoded) / record_cycles;
 
     for (int scan = 0; scan < scan_count; scan++)
       if (phases[scan] == 4'd0)
@@ -856,6 +886,16 @@ module rse_own_tb;
     $display("FIGURE lane_alone_decode_rate %0.5f", figure_alone_decode);
     if (lanes_alone != 1 || figure_alone_write != 1.0 || figure_alone_decode != 1.0) begin
       $display("MISS: a lane streaming alone took less than one word per cycle (%0d lanes ran)", lanes_alone);
+      pass = 1'b0;
+    end
+
+    // A lane alone that sends a record for every entry. The leaf bound's
+    // slack (132 cycles for 128) is the most allowed.
+    $display("FIGURE record_lane_write_rate %0.5f", figure_record_write);
+    $display("FIGURE record_lane_decode_rate %0.5f", figure_record_decode);
+    if (lanes_record != 1 || longint'(record_decoded) * 132 < longint'(record_cycles) * 128) begin
+      $display("MISS: a lane sending records alone decoded %0d words in %0d cycles, under 128 in 132 (%0d lanes ran)",
+               record_decoded, record_cycles, lanes_record);
       pass = 1'b0;
     end
 
