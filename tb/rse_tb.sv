@@ -1691,7 +1691,7 @@ module rse_tb;
             $sformatf("no status beat offered within %0d cycles", waited));
       repeat (200) @(posedge core_clk);
       reg_read(STATUS, value);
-      $display("status wait: STATUS reads %h, the status beat offered since 200 cycles before the read", value);
+      $display("status wait: STATUS reads %h, 200 cycles after the status beat was offered", value);
       check(value === {20'h0, 4'(lanes), 8'h01}, "busy",
             $sformatf("STATUS reads %h while the status beat waits at the record port, expected %h", value,
                       {20'h0, 4'(lanes), 8'h01}));
