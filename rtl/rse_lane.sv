@@ -1188,10 +1188,11 @@ module rse_lane (
 
       // One word per cycle. While the next word of the page has arrived, the
       // lane decodes a word or reads one from the ring in every cycle, unless
-      // an entry waits on a full record queue that is not emptied. The cycle
-      // that leaves the page and the wait for that decision after the page's
-      // last word decode nothing of the page.
-      if (state == S_RUN && !freeze && !flush && !fetch_index[8] && fetch_arrived) begin
+      // an entry in the decide stage waits on a full record queue that is not
+      // emptied. The cycle that leaves the page and the wait for that
+      // decision after the page's last word decode nothing of the page.
+      if (state == S_RUN && !(x3_valid && !x3_header && queue_count == 3'd4 && !(rec_valid && rec_ready))
+          && !flush && !fetch_index[8] && fetch_arrived) begin
         assert (word_go || read_now);
       end
       if (read_now) begin
