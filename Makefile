@@ -246,7 +246,7 @@ signoff-ci:
 early: $(BUILD)/global/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $< -j $(SIGNOFF_CORES)
 
-ci: model-test cases-check check-eco-split signoff-ci four-state targets ci-flow early
+ci: model-test cases-check check-eco-split signoff-ci four-state targets three-lanes ci-flow early
 
 # Own checks that sign-off does not make: scan shift through every chain of a
 # netlist, unknown outputs after reset (Icarus), and the targets that sign-off
@@ -255,7 +255,7 @@ NETLIST ?= $(BUILD)/final/$(DESIGN).v
 # The shift simulation's folder; the ECO's runs beside the frozen design's
 # in make signoff, so it names its own.
 SCAN_OUT ?= build/verif/scan_shift
-.PHONY: scan-shift four-state targets own-checks
+.PHONY: scan-shift four-state targets three-lanes own-checks
 
 scan-shift:
 	scripts/scan_shift.sh $(NETLIST) $(SCAN_OUT)
@@ -265,6 +265,10 @@ four-state:
 
 targets:
 	scripts/targets.sh
+
+# The bench's throughput runs with the RTL at LANES = 3
+three-lanes:
+	scripts/bench_three_lanes.sh
 
 own-checks: scan-shift four-state targets
 

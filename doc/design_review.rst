@@ -38,10 +38,13 @@ Ordinary operation
        fill to end before it decodes, and the record port carries about 0.53
        records a cycle.
      - serious
-     - Writes have priority at the macro, a lane that is behind reads in every
-       cycle without a write, and the fill unit throttles it.
-     - Bench workload (record-bound phase, FIGURE record_pct); lane assertion
-       of one word a cycle while unblocked.
+     - A lane that is behind reads its macro in every cycle, ahead of the
+       staging's writes, and the fill unit sends it beats only while its
+       staging has room. Only a full record queue stops the lane's decode.
+     - Bench workload (record-bound phase, FIGURE record_pct) and lane_rate
+       (one scan alone, FIGURE lane_record_pct); own target check (lane alone
+       on a record-bound scan, FIGURE record_lane_decode_rate); lane
+       assertion of one word a cycle.
    * - O3
      - Two scans send records in turn, and without a stream ID the sink files
        one scan's records under the other.
@@ -218,10 +221,8 @@ Second review
        writes and the backlog drains. Each lane has a four-record queue, so a
        short merge conflict does not put it behind, and decodes from its last
        eight arrived words while writes go on.
-     - Bench workload, latency250 and stalls. At LANES = 4: 128 cycles a
-       leaf, 99 records per 100 cycles. At three lanes the fill-bound phase
-       gives 128 but the record-bound phase 83, which is still open (run
-       r01).
+     - Bench workload, latency250 and stalls. At LANES = 4 and at three
+       lanes: 128 cycles a leaf, 100 records per 100 cycles (run r17).
    * - R3
      - Root page and level need two register writes many cycles apart, so a
        scan between them fetches the new root at the old level, or the old
@@ -249,3 +250,39 @@ Second review
        scan starts until the user has rewritten the registers and set ENABLE.
      - Bench resets (core reset during a register write, then registers read
        back).
+
+Changes after RTL freeze
+========================
+
+Each change to the frozen RTL was made for a failing test, which the table
+names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing test
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - One scan alone over 24 full leaves of 24-byte entries that all match,
+       read latency 60. The lane sent 28.2 records per 100 cycles against
+       65.6 for one word a cycle (bench lane_rate), and decoded 0.43 words a
+       cycle in the own target check. Its queue reservation counted every
+       entry in flight as a record, and once past its staging the lane read
+       only in cycles without a write, which a lone lane seldom has.
+     - serious
+     - An entry holds the lane's pipeline only when the record queue is full
+       and not emptied. A lane behind its staging reads ahead of the
+       staging's writes, and the fill unit sends it beats only while its
+       staging has room.
+     - Bench lane_rate (FIGURE lane_record_pct, bound 63.6, at latency 60 and
+       200); own target check (FIGURE record_lane_decode_rate, bound 0.970).
+   * - F2
+     - A status beat held at the record port by rec_tready while STATUS is
+       read. BUSY read 0 once the lane had handed the beat to the merge.
+     - serious
+     - BUSY also counts a beat held in the merge.
+     - Bench csr (status beat held for 200 cycles, STATUS read).

@@ -350,14 +350,25 @@ others still owed to that page.
 A lane's free ring words are its credits. The fill unit issues bursts in
 round-robin order over the lanes with at least four free words and a page to
 stream. Read data with one ID return in issue order, so beats for several
-lanes interleave and the bus stays full. A single-port macro takes one access
-per cycle and a beat is two words, so writes have priority at the macro port,
-and a lane that has caught up decodes each word in the cycle it is written
-(cut through). A lane that has fallen behind reads its macro in every cycle
-without a write, and while it is behind the fill unit sends it at most one
-burst in 16 cycles, so that reads outnumber writes and the backlog drains.
-Each lane has a four-record output queue, so a short stall at the merge does
-not put it behind.
+lanes interleave and the bus stays full.
+
+The macro has a single port and a beat is two words. Each lane keeps its last
+eight arrived words in a write staging of flops, which writes them to the
+macro one per cycle. A lane that has caught up decodes each word from the
+staging in the cycle after it lands (cut through). A lane that has fallen
+further behind reads its macro in every cycle, and the staging's writes wait
+for those reads. The fill unit counts each lane's staged words from the beats
+that it sent and from the drained words that the lane reports a cycle later,
+and it sends a beat only when the staging has room. While a lane catches up,
+the beats queued for it, and those behind them, wait at the read port, so the
+backlog drains at one word per cycle. A lane that is 64 or more words behind
+gets at most one burst in 16 cycles, so that a lane held by the record port
+leaves the bus to the others.
+
+Each lane has a four-record output queue. An entry that finds the queue full,
+with no record leaving in that cycle, holds the lane's decode pipeline until
+one leaves. Nothing else stops a lane while the next word of its page has
+arrived, so a lane decodes one buffer word per cycle.
 
 The merge is round robin over the lanes with a record ready, one beat per
 cycle.
@@ -398,14 +409,10 @@ rse_reset_sync     reset synchronizer with scan bypass
 LANES is the top's parameter, 3 or 4, and the block is built at 4. The first
 synthesis gave 95,974 cells at four lanes and 78,454 at three, so both counts
 lie far above the 50,000 placed instances that the plan estimated, and three
-lanes come nearer. At three lanes, however, the record-bound phase of the
-workload carries 83 to 84 records per 100 cycles, and the specification asks
-for one record per cycle at either count (at least 95 per 100). Three changes
-to the lane and the fill unit did not reach 95 at three lanes (an eight-word
-decode staging, a sixteen-word staging, and a cap on words in flight taken
-from each lane's consumption, which gave 93). Four lanes meet every
-throughput bound, so LANES stays at 4, and the block keeps all ten macros.
-Run r01 in runs/ has the counts and figures.
+lanes come nearer. The block was laid out at four lanes when three lanes
+still missed the record-bound phase (run r01). Both counts now meet every
+throughput bound in the testbench (run r17), and the block stays at four lanes
+with its outline and all ten macros.
 
 Signals between units
 ---------------------
@@ -594,6 +601,11 @@ of set read latency. Its workload run prints:
   of a fill-bound phase with at least three scans active (bound 132);
 * ``FIGURE record_pct N``: records per 100 cycles over a record-bound phase
   with 24-byte entries that all match (bound at least 95);
+* ``FIGURE lane_record_pct N`` (run lane_rate): records per 100 cycles over
+  the middle half of one scan alone across 24 full leaves of 24-byte entries
+  that all match, at read latency 60. One word per cycle gives 168 records per
+  256 cycles, and the bound is 63.6, with the slack of the leaf bound (132
+  cycles for 128);
 * ``FIGURE level_cycles N``: the most cycles that any cached inner level took
   without contention, measured at the ports as the growth of the time from
   command acceptance to the first leaf burst request from one root level to
