@@ -294,6 +294,7 @@ module rse_own_tb;
   int           lane_beat [LANES];
   int           status_beats = 0;
   int           record_beats = 0;
+  int           status_cycle = 0;
 
   always @(posedge core_clk) begin
     int lane;
@@ -318,6 +319,7 @@ module rse_own_tb;
       if (rec_tuser[0] === 1'b1) begin
         lane_scan[lane] = -1;
         status_beats++;
+        status_cycle = core_cycle();
       end else begin
         record_beats++;
       end
@@ -446,6 +448,7 @@ module rse_own_tb;
   bit     window_open = 1'b0;
   longint window_decoded [LANES];
   longint window_writes [LANES];
+  longint window_full [LANES];
   int     write_first [LANES];
   int     write_last [LANES];
   int     decode_first [LANES];
@@ -502,6 +505,8 @@ module rse_own_tb;
           decode_last[lane] = core_cycle();
           window_decoded[lane]++;
         end
+        if (window_open && dut.g_lane[lane].u_lane.queue_count === 3'd4)
+          window_full[lane]++;
       end
     end
   end
@@ -510,6 +515,7 @@ module rse_own_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       window_decoded[lane] = 0;
       window_writes[lane]  = 0;
+      window_full[lane]    = 0;
       write_first[lane]    = -1;
       write_last[lane]     = -1;
       decode_first[lane]   = -1;
@@ -747,25 +753,34 @@ module rse_own_tb;
     int alone;
     int record_alone;
     int streaming;
+    int sending;
     int target;
+    int first_cycle;
+    int records;
+    longint full_cycles;
     int writes;
     int write_cycles;
     int decoded;
     int decode_cycles;
 
     // One fill-bound scan alone over 48 leaves, one record-bound scan alone
-    // over 12 leaves, then all fill-bound scans together
+    // over 12 leaves, then all fill-bound scans together and all record-bound
+    // scans together
     alone = -1;
     record_alone = -1;
     streaming = 0;
+    sending = 0;
     for (int scan = 0; scan < scan_count; scan++) begin
       if (phases[scan] == 4'd0) begin
         if (alone < 0)
           alone = scan;
         streaming++;
       end
-      if (phases[scan] == 4'd1 && record_alone < 0)
-        record_alone = scan;
+      if (phases[scan] == 4'd1) begin
+        if (record_alone < 0)
+          record_alone = scan;
+        sending++;
+      end
     end
     if (alone < 0 || record_alone < 0) begin
       $display("FAIL: the case lacks fill-bound or record-bound scans");
@@ -787,6 +802,23 @@ module rse_own_tb;
         start_scan(scan);
     target = status_beats + streaming;
     wait_done(target, 200000);
+
+    // Four lanes share the record port here, so their record queues fill and
+    // the assertions inside the lanes see the decide stage held on a full queue.
+    records = record_beats;
+    first_cycle = core_cycle();
+    open_window();
+    for (int scan = 0; scan < scan_count; scan++)
+      if (phases[scan] == 4'd1)
+        start_scan(scan);
+    target = status_beats + sending;
+    wait_done(target, 200000);
+    window_open = 1'b0;
+    full_cycles = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      full_cycles += window_full[lane];
+    $display("record-bound scans together: %0d scans, %0d records in %0d cycles, %0d lane cycles with a full record queue",
+             sending, record_beats - records, status_cycle - first_cycle, full_cycles);
 
     // Descents: the level phase's pairs one at a time, the second of a pair
     // finding every level cached
