@@ -436,12 +436,16 @@ module rse_own_tb;
   // Lane monitors: buffer writes and decoded words
   // ------------------------------------------------------------------
 
-  // A fill word waits for the buffer from the edge at which its beat lands
-  // until a write at the macro pins takes it. Words still owed to a page that
-  // the lane has left pass through the write staging without a write, one
-  // per cycle, and count as taken when they leave it.
+  // A fill word waits from the edge at which its beat lands until a write at
+  // the macro pins takes it or the staging drops it. While a word waits, every
+  // cycle must take a staged word (a write or a drop) or read the ring at the
+  // macro pins (ce high, we low), because ring reads may go ahead of the
+  // staging's writes. A cycle that does neither is a skipped cycle.
   longint buffer_waiting [LANES];
   longint buffer_served [LANES];
+  longint buffer_served_stage [LANES];
+  longint buffer_served_read [LANES];
+  longint buffer_reads [LANES];
   longint buffer_writes [LANES];
   longint buffer_discards [LANES];
   longint words_decoded [LANES];
@@ -460,6 +464,9 @@ module rse_own_tb;
     initial begin
       buffer_waiting[lane] = 0;
       buffer_served[lane]  = 0;
+      buffer_served_stage[lane] = 0;
+      buffer_served_read[lane] = 0;
+      buffer_reads[lane]   = 0;
       buffer_writes[lane]  = 0;
       buffer_discards[lane] = 0;
       words_decoded[lane]  = 0;
@@ -467,15 +474,26 @@ module rse_own_tb;
 
     always @(posedge dut.g_lane[lane].lane_clk) begin
       bit write;
+      bit read;
       bit discard;
       if (checking) begin
         write = dut.g_lane[lane].u_lane.u_buf.u_ram.ce_in === 1'b1 && dut.g_lane[lane].u_lane.u_buf.u_ram.we_in === 1'b1;
+        read = dut.g_lane[lane].u_lane.u_buf.u_ram.ce_in === 1'b1 && dut.g_lane[lane].u_lane.u_buf.u_ram.we_in === 1'b0;
         discard = !write && dut.g_lane[lane].u_lane.stage_pop === 1'b1;
+
+        // Port use while a word waits
         if (backlog > 0) begin
           buffer_waiting[lane]++;
-          if (write || discard)
+          if (write || discard) begin
             buffer_served[lane]++;
+            buffer_served_stage[lane]++;
+          end else if (read) begin
+            buffer_served[lane]++;
+            buffer_served_read[lane]++;
+          end
         end
+        if (read)
+          buffer_reads[lane]++;
         if (write)
           buffer_writes[lane]++;
         if (discard)
@@ -894,22 +912,24 @@ module rse_own_tb;
     longint skipped;
     pass = failures == 0;
 
-    // One buffer word per cycle per lane
+    // Buffer use while a fill word waits
     worst_rate = 2.0;
     skipped = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       rate = buffer_waiting[lane] > 0 ? real'(buffer_served[lane]) / buffer_waiting[lane] : 0.0;
       skipped += buffer_waiting[lane] - buffer_served[lane];
-      $display("lane %0d: %0d buffer writes, %0d dropped words, %0d cycles with a fill word waiting, %0d of them taking one, %0d words decoded",
-               lane, buffer_writes[lane], buffer_discards[lane], buffer_waiting[lane], buffer_served[lane],
-               words_decoded[lane]);
+      $display("lane %0d: %0d buffer writes, %0d buffer reads, %0d dropped words, %0d words decoded", lane,
+               buffer_writes[lane], buffer_reads[lane], buffer_discards[lane], words_decoded[lane]);
+      $display("lane %0d: %0d cycles with a fill word waiting, served in %0d (%0d writing or dropping, %0d reading the ring), skipped %0d",
+               lane, buffer_waiting[lane], buffer_served[lane], buffer_served_stage[lane], buffer_served_read[lane],
+               buffer_waiting[lane] - buffer_served[lane]);
       if (rate < worst_rate)
         worst_rate = rate;
     end
-    $display("FIGURE buffer_words_per_waiting_cycle %0.5f", worst_rate);
+    $display("FIGURE buffer_served_per_waiting_cycle %0.5f", worst_rate);
     $display("FIGURE buffer_skipped_cycles %0d", skipped);
     if (worst_rate != 1.0 || skipped != 0) begin
-      $display("MISS: a lane's buffer skipped a cycle with a fill word waiting");
+      $display("MISS: a lane neither wrote, dropped nor read a buffer word in a cycle with a fill word waiting");
       pass = 1'b0;
     end
 
