@@ -17,7 +17,15 @@ The ECO changed only cells' threshold flavours in place, so the picture of
 its GDS in run r14 is byte for byte that of run r12's frozen design, the
 file shown here.
 
-**Status: not signed off for hand-off.** Both sign-off configurations pass:
+**Status: not signed off for hand-off.** The RTL changed after its layout.
+Commit 672ee4f repaired a lane's decode rate and STATUS.BUSY (design review,
+Changes after RTL freeze), and the layout of that RTL, run r17, has not
+finished. Every layout, sign-off and ECO figure in this README is of the
+previous RTL (commit 8a50bd4), laid out in run r15, and is not yet true of
+the present RTL. The RTL figures (testbench, coverage, mutants, own target
+checks) are of the present RTL.
+
+On the previous RTL both sign-off configurations passed:
 on run r15 (commit 730250d), one `make signoff SIGNOFF_CORES=14
 SIGNOFF_FLAGS=--record` from an empty build folder built every stage of
 the frozen design and the kit-update ECO in 4 h 29 min and ended `SIGNOFF
@@ -30,7 +38,7 @@ raised capacitance. That item stays open (signoff/pending), so `make
 signoff` ends with a failure and there is no release. The other open items
 are listed below.
 
-The RTL is frozen (commit 8a50bd4) and its outline is fixed. Run r15 built
+The outline, pins and macro placement are fixed. Run r15 built
 everything from an empty build folder on one commit; the databases of the
 tree, global route, detailed route, swap and final stages and of every ECO
 stage are byte for byte those of runs r13 and r14 (`cmp`), so the figures below,
@@ -63,17 +71,17 @@ marked.
 | SRAM clock lead at least 45 ps at FF | 50.1 to 59.8 ps on all ten RAMs | 50.4 to 60.8 ps | scripts/clock_report.tcl, r14 |
 | no global-route overflow; routed with no open or short | overflow 0, 25.5% of tracks; routing and DRC checks clean (the router itself left 2 spacing markers) | no wire changed; routing and DRC checks clean | r12 global route; sign-off, r14 |
 | one 4 KiB leaf per 128 cycles (bound 132) | 128 at read latency 100 and 250 | same RTL | bench workload and latency250 |
-| one record per cycle (bound 95 per 100) | 99, and 99 after record-port stalls | same RTL | bench workload and stalls |
+| one record per cycle (bound 95 per 100) | 100, and 100 after record-port stalls; the same at LANES = 3 | same RTL | bench workload and stalls, commit 672ee4f; `make three-lanes` |
 | at most 7 cycles per cached inner level | 4 (bench); 3 or 4 on 974 levels, worst 4 | same RTL | bench workload; scripts/targets.sh |
 | eight separator compares and child select in one cycle | child register loaded at the first edge after the row leaves the macros on 1,061 selects, 0 wrong | same RTL | scripts/targets.sh |
-| one 16-byte buffer word per cycle per lane | 0 skipped cycles; one lane alone wrote 12,288 words in 12,288 cycles | same RTL | scripts/targets.sh |
+| one 16-byte buffer word per cycle per lane (at least 128 in 132 cycles) | one lane alone decoded 3,072 words in 3,072 cycles on a record-bound scan and 12,288 in 12,288 on a fill-bound one; a lane alone over 24 full leaves of records sends 65.6 records per 100 cycles at read latency 60 and 200 (one word a cycle, bound 63.6) | same RTL | scripts/targets.sh and bench lane_rate, commit 672ee4f |
 | no unknown control output after reset | 0 unknowns in 20,552 checks (Icarus, four-state) | same RTL | scripts/four_state.sh |
 | scan shift through every chain | 16 chains (15 of 1,393 or 1,394 flops, one of 85) pass on the final netlist | 16 chains pass on the ECO's netlist | scripts/scan_shift.sh, r14 |
 | command and record ports 450 ps, AXI4 600 ps, registers 4.0 ns | in the constraints; sign-off's sdc, constrained and port timing pass (output setup +298.2 ps at SS) | pass (output setup +292.8 ps at SS) | constraints/, sign-off r14 |
 | SLVT at most 25% of cells | 772 of 139,710 logic cells (0.55%) | 1,293 of 139,710 (0.93%) | scripts/slvt_share.tcl, r14 |
 | 4:1 outline at 52% starting utilization | core 485.622 x 121.230 um, die 489.942 x 125.550 um, frozen; utilization 56.63% | outline, pins and tree unchanged (sign-off's frozen check); 56.63% | scripts/check_floorplan.tcl in make ci; scripts/utilization.tcl, r14 |
-| coverage of lines and branches at least 90% | 99.0% and 98.6% | same RTL | signoff coverage in make ci |
-| mutants | 30 of 30 and 19 of 20 caught | same RTL | signoff mutants in make ci and sign-off r14 |
+| coverage of lines and branches at least 90% | 99.0% and 98.8% | same RTL | signoff coverage in make ci, commit 4810c0c |
+| mutants | 29 of 30 and 18 of 20 caught; the own target check fails on each of the three survivors | same RTL | signoff mutants in make ci, commit 4810c0c; scripts/targets.sh |
 | static IR drop within 3% per rail | 1.39% VDD, 1.33% VSS (9.7 mV) at 104.1 mW | 1.39% VDD, 1.33% VSS (9.7 mV) at 104.7 mW | sign-off, r14 |
 | power on the workload | 104.1 mW at TT | 104.7 mW at TT | sign-off, r14 |
 | kit update: no banned cell, equal logic, macros unmoved, every change reported | n/a | no banned instance in the design before or after (none to replace); 525 cells resized in place (520 setup, 4 hold, 1 slew), none added, removed or moved, no net rerouted; macros unmoved; report complete; on a copy with 16 planted banned cells all were replaced and routed, report complete (run r16) | scripts/eco_check.py and sign-off's frozen check, r14; `make eco-planted`, r16 |
@@ -81,13 +89,13 @@ marked.
 ## What is closed and what is open
 
 Closed: the specification, interface description and review table (doc/),
-the reference model and its cases, the full RTL at LANES = 4, frozen, the
-testbench with twelve runs, the choice of LANES (three lanes would come
-nearer the plan's 50,000 instances, but after three attempts they still give
-83 to 84 records per 100 cycles against the 95 that the specification asks at
-either count, so four lanes is the count that meets every bound; run r01),
-and `signoff run signoff/rse.toml --only lock,design,bench,coverage,mutants`
-(PASS in make ci). The flow builds the frozen design to a routed GDS, and
+the reference model and its cases, the full RTL at LANES = 4 with the
+repair of commit 672ee4f, the testbench with twelve runs, and `signoff run
+signoff/rse.toml --only lock,design,bench,coverage,mutants` (PASS in make
+ci). Four lanes were chosen when three still missed the record-bound phase
+(83 to 84 records per 100 cycles, run r01); since the repair the bench's
+throughput runs pass at three lanes too (`make three-lanes`, run r17), and
+the block stays at four lanes with its fixed outline and ten macros. The flow builds the frozen design to a routed GDS, and
 the kit-update ECO from it, in one `make signoff` from an empty build folder
 (run r15, 4 h 29 min, peak 46.7 GiB in the detailed router), and the whole
 sign-off of each ends SIGNOFF PASS (runs r14 and r15): setup and hold in both modes at SS, TT and FF, slew and
@@ -105,6 +113,10 @@ doc/integration.rst describes the post-ECO block.
 Open (signoff/pending holds the clock skew row); the block is not signed
 off for hand-off and release 1.0 is not made:
 
+* The present RTL (commit 672ee4f) has not been laid out and signed off.
+  Its layout, run r17, started from an empty build folder with the flow
+  and settings of run r15 unchanged; the figures above are of the previous
+  RTL.
 * Clock skew on extracted parasitics is 61.6 ps at SS and 55.0 ps at FF
   (frozen) and 65.0 and 58.0 ps (ECO) against the plan's 30 ps, and the
   port registers' spread 31.4 and 31.1 ps (frozen), 32.1 and 32.6 ps
@@ -183,13 +195,17 @@ off for hand-off and release 1.0 is not made:
   (run r09; in r12 hold fell from +10.0 to -7.0 ps and setup from +30.6 to
   +11.3 ps between the two). Pessimistic layer values were found but not
   put into the flow.
-* The block is about 2.6 times the plan's size per lane, and at three lanes
-  the record-bound phase misses (run r01), so the three-lane configuration
-  is not usable as it stands.
-* One control mutant survives: the descent's clock request forced on,
-  which changes no port (the gate only saves power). The sign-off bench may
-  not reach inside the design (`signoff help function`), and no port shows
-  it, so the bench cannot see it; the own target check holds that request
+* The block is about 2.6 times the plan's size per lane. The three-lane
+  configuration passes the bench's throughput runs (run r17) but has not
+  been laid out.
+* Three mutants survive the sign-off bench, which may not reach inside the
+  design (`signoff help function`). A lane's freeze forced on whenever its
+  record queue is full (23) and its early page change switched off (109)
+  only cost cycles while the record port or the 3% slack of the bounds
+  hides them; the own target check fails on both (the lane's decode-rate
+  assertion in its four record-bound scans together, and its lone lanes'
+  one word a cycle). The descent's clock request forced on (97)
+  changes no port (the gate only saves power); the own target check holds that request
   low from the third idle cycle and fails on this mutant.
 
 ## Use
@@ -198,7 +214,7 @@ Everything runs from the repository root.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, case check, the ECO's split of three-group gates against the kit's functions (`make check-eco-split`, which must also fail on a wrong split), sign-off of design, bench, coverage and mutants, the four-state run and the target checks, the flow through global placement with its checks, and the early sign-off run |
+| `make ci` | the test command: model self-test, case check, the ECO's split of three-group gates against the kit's functions (`make check-eco-split`, which must also fail on a wrong split), sign-off of design, bench, coverage and mutants, the four-state run, the target checks and the three-lane bench runs, the flow through global placement with its checks, and the early sign-off run |
 | `make synth`, `floorplan`, `scan`, `global`, `place`, `cts`, `groute`, `droute`, `swap`, `final` | the flow stages, each saving a database under build/rse/; `final` also writes the DEF, netlist and GDS |
 | `make swap` | the stage between detailed route and final, on the extracted wires and with no wire changed: cells of paths short of 20 ps of setup and drivers of pins over the slew limit move to SLVT, and cells of paths short of 3 ps of hold move one flavour slower unless setup falls under 10 ps (build/rse/swap/swaps.rpt lists every change with its reason); with SWAP_CLOCK_BALANCE=1 it first balances core_clk by the flavour of its tree cells (flow/clock_balance.tcl; not part of the flow, see the open items) |
 | `make repair`, `repair2`, `repair3`, `cleanup` | the post-route repair in rounds on the detailed route database: ports buffered, slew, setup and hold mended on extracted parasitics, the changed nets routed with every other net held, then the last round's marker nets, then the whole block routed again with no net held (runs r08 and r10; not part of `make final`) |
@@ -208,6 +224,7 @@ Everything runs from the repository root.
 | `make views`, `make check-views` | the hand-off views of the final database (LEF abstract, Liberty at SS, TT and FF, SPEF, SDC of each mode) into build/rse/views/, and their own check |
 | `make eco`, `make eco-views`, `make eco-check`, `make eco-signoff` | the kit-update ECO on the final database (banned cells replaced and routed if any, then setup, slew and hold repaired under the raised wire capacitance by flavour, build/rse/eco_swap/eco_report.csv), its views into build/rse/views_eco/ with their check (`make eco-views-commit` copies the LEF and Liberty to views/), the ECO's check (no banned cell, macros in place, every changed instance in the report; then the same check must fail on a copy of the report without its first row), and all its own checks with its sign-off run |
 | `make eco-planted` | the kit-update ECO's edit stage on a copy of the final database with 16 banned cells planted (scripts/plant_banned.tcl), then the ECO's check against that copy, in build/rse/eco_planted/ (run r16; needs the router's memory) |
+| `make three-lanes` | the bench's throughput runs (workload, latency250, stalls, lane_rate) on a copy of the RTL whose LANES default is 3 (scripts/bench_three_lanes.sh) |
 | `make clock-report CLOCK_STAGE=cts` | clock insertion, skew and RAM lead at SS and FF, held to 30 ps and 45 ps |
 | `python3 model/gen_cases.py` | rebuild tests/cases from the reference model |
 | `signoff run signoff/rse.toml`, `signoff run signoff/rse_eco.toml --out build/signoff/rse_eco` | the full sign-off of the frozen design and of the kit-update ECO (run r14: SIGNOFF PASS, 28 and 30 checks) |
