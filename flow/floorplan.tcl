@@ -72,9 +72,16 @@ set core_left $die_margin
 set core_bottom $die_margin
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
+puts [format "core at %.0f%% utilization %.3f x %.3f um" [expr {100 * $utilization}] $core_width $core_height]
+
+# The frozen outline stands in for the one derived above
+lassign $frozen_core core_width core_height
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
 set die_width [expr {$core_right + $die_margin}]
 set die_height [expr {$core_top + $die_margin}]
-puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
+  $die_width $die_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -172,7 +179,13 @@ while 1 {
 }
 foreach band $bands {
   set band_width($band) [expr {floor($band_width($band) / $site_width) * $site_width}]
-  puts [format "band %-8s %8.1f um2 %7.2f um" $band $band_area($band) $band_width($band)]
+  puts [format "band %-8s %8.1f um2 %7.2f um at equal density" $band $band_area($band) $band_width($band)]
+}
+
+# The frozen widths stand in for these, and the east lane band takes the rest
+foreach {band sites} $frozen_band_sites {
+  set band_width($band) [expr {$sites * $site_width}]
+  puts [format "band %-8s %7.2f um frozen" $band $band_width($band)]
 }
 
 # Every macro stands upright and flush with the south core edge. MY puts the

@@ -62,6 +62,11 @@ set unit_prefixes {
 set utilization 0.52
 set utilization_tolerance 0.01
 set aspect_ratio 4.0
+# Outline and logic band widths (in sites) as the scan-inserted netlist of
+# the RTL at freeze gave them at 52%. The floorplan keeps them for a later
+# RTL, so that the outline, the macros and the pins stay where they were laid.
+set frozen_core {485.622 121.230}
+set frozen_band_sites {control 533 lane_a 1795 centre 662}
 # Eight rows of margin, which also puts the pins of a macro that is flush with
 # the core edge on M4 tracks. A channel of 20 um keeps rows of 16 um inside the
 # halos, with a tap at each end and room for hold buffers at the RAM pins.
