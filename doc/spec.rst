@@ -535,7 +535,11 @@ macros, at 52% utilization. The frozen RTL at LANES = 4 gives 16,568 um2 of
 cells and 14,045 um2 of macros, so the core is 485.622 by 121.230 um inside a
 die of 489.942 by 125.550 um, with a margin of 2.16 um (eight rows) on every
 side. This outline is fixed with the RTL freeze, and the floorplan check in
-CI fails when a build gives another.
+CI fails when a build gives another. A later RTL keeps it, and keeps the
+widths of the logic bands between the macro columns (control 533 sites,
+lane pair A 1,795, centre 662, lane pair B the rest), so that the macros and
+pins stay where they were placed. The repaired lane RTL fills the frozen
+core to 52.2%.
 
 All ten macros stand upright (84 um tall) and flush with the south core edge.
 None is rotated by 90 degrees, because the kit is a FinFET process in which

@@ -5,7 +5,8 @@ r17: lane decode rate and STATUS.BUSY
 Two faults of the frozen RTL came to light, and both were mended in commit
 672ee4f, with the decode-rate assertion's excuse rewritten in 56345b2. This
 record gives the failing tests, the cause, the fix and the figures before
-and after. The layout of the repaired RTL is the second part of the run.
+and after. The layout of the repaired RTL is the second part of the run, and it did
+not finish.
 
 A lane alone on records
 =======================
@@ -112,3 +113,51 @@ figure now counts a ring read as a served port cycle, since a lane behind
 its staging reads ahead of the staging's writes by design; a copy of the
 lane whose staging also waits while the lane decodes from its flops gives
 96,551 skipped cycles there.
+
+Layout
+======
+
+The layout ran ``make final eco`` in a checkout of commit dacb1bf from an
+empty build folder, 12 threads (the router 14). Two starts were stopped on
+the way. The first was built before the decode-rate assertion's rewrite,
+which changes the synthesis input. The second showed, in the CI floorplan
+check, that the floorplan had sized the core from the repaired RTL's larger
+cell area: 486.594 x 121.500 um against the frozen 485.622 x 121.230 um,
+with band widths and so macro columns and pins moved too. The floorplan now
+lays the frozen outline and band widths (flow/settings.tcl). A dump of the
+macro locations, the outline and every pin box of the new floorplan, from
+the old netlist and from the new one, equals that of the previous script on
+the old netlist (1,329 lines, cmp).
+
+==========================  ===========================================
+Stage                       Figures of the third start
+==========================  ===========================================
+synthesis                   117,035 cells, 28,907.9 um2
+floorplan                   52.2% of the frozen core (CI's check: 52.22%)
+placement                   setup +26.2 ps, hold +11.4 ps, 55%
+global route                overflow 0, 26.06% of tracks, 1,424,722 um;
+                            setup +9.2 ps, hold +8.7 ps, 140,372 cells,
+                            57%
+detailed route              markers after each pass: 50,886, 7,082,
+                            5,132, then not finished
+==========================  ===========================================
+
+At global route the stage's last setup repair reached +30.8 ps, and the
+closing report (groute/setup.rpt) gives::
+
+  Startpoint: axi_rvalid (input port clocked by core_clk)
+  Endpoint: u_fill.in_data[407]$_DFFE_PP_
+  ...
+  31.5 1192.9 v hold31548/Y (BUFx2_ASAP7_75t_R)
+  ...
+  34.1 1513.8 ^ hold25421/Y (BUFx2_ASAP7_75t_R)
+  ...
+  9.2 slack
+
+Two of the stage's hold buffers sit on that path, one on the port and one
+at the register. r15 ended the stage at +30.6 ps. The detailed router held
+about 47 GB, up to 8 GB of it in the swap file, and ran slower than in r15:
+its first three passes took about 2 h 25 min. The session ended during its
+fourth pass, so no swap stage, final database, sign-off, own layout check,
+kit-update ECO or view came from this run.
+

@@ -215,3 +215,15 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - n/a
      - n/a
      - r16_repeaters.rst
+   * - r17
+     - 56345b2 (RTL, lane decode rate and BUSY repaired), dacb1bf (flow, frozen outline and band widths)
+     - 4
+     - detailed route, fourth pass (stopped by the session's end; 5,132 markers after the third); sign-off, ECO and views not run
+     - +9.2 at global route (+26.2 at placement)
+     - 0.0
+     - +8.7 at global route
+     - 0 (26.06% of tracks)
+     - not run
+     - 140,372 cells at global route
+     - n/a
+     - r17_lane_rate.rst

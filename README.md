@@ -19,11 +19,15 @@ file shown here.
 
 **Status: not signed off for hand-off.** The RTL changed after its layout.
 Commit 672ee4f repaired a lane's decode rate and STATUS.BUSY (design review,
-Changes after RTL freeze), and the layout of that RTL, run r17, has not
-finished. Every layout, sign-off and ECO figure in this README is of the
-previous RTL (commit 8a50bd4), laid out in run r15, and is not yet true of
-the present RTL. The RTL figures (testbench, coverage, mutants, own target
-checks) are of the present RTL.
+Changes after RTL freeze), and 56345b2 rewrote the lane's decode-rate
+assertion. The layout of this RTL, run r17 (the flow of commit dacb1bf from
+an empty build folder, with the outline, macros and pins of the frozen
+floorplan), was in its detailed route when the session that ran it ended,
+and no sign-off, own check of the layout, kit-update ECO or view has been
+made from it (runs/r17_lane_rate.rst). Every layout, sign-off and ECO figure
+in this README is of the previous RTL (commit 8a50bd4), laid out in run r15,
+and is not true of the present RTL. The RTL figures (testbench, coverage,
+mutants, own target checks) are of the present RTL.
 
 On the previous RTL both sign-off configurations passed:
 on run r15 (commit 730250d), one `make signoff SIGNOFF_CORES=14
@@ -113,10 +117,16 @@ doc/integration.rst describes the post-ECO block.
 Open (signoff/pending holds the clock skew row); the block is not signed
 off for hand-off and release 1.0 is not made:
 
-* The present RTL (commit 672ee4f) has not been laid out and signed off.
-  Its layout, run r17, started from an empty build folder with the flow
-  and settings of run r15 unchanged; the figures above are of the previous
-  RTL.
+* The present RTL has not been laid out to the end or signed off, and the
+  kit-update ECO and the hand-off views (views/, doc/integration.rst) are
+  still those of the previous RTL. Run r17 built it with the flow of run r15
+  and the frozen outline, band widths and pins: global route with no
+  overflow (26.1% of tracks), setup +9.2 ps and hold +8.7 ps on the stage's
+  estimate (r15: +30.6 ps); its detailed route had not finished when the
+  session ended. The stage's last setup repair had reached +30.8 ps, and
+  its closing report's worst path, axi_rvalid into the fill unit's read
+  queue (u_fill.in_data), runs through two hold buffers that the last hold
+  repair put on it.
 * Clock skew on extracted parasitics is 61.6 ps at SS and 55.0 ps at FF
   (frozen) and 65.0 and 58.0 ps (ECO) against the plan's 30 ps, and the
   port registers' spread 31.4 and 31.1 ps (frozen), 32.1 and 32.6 ps
