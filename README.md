@@ -208,6 +208,15 @@ off for hand-off and release 1.0 is not made:
 * The block is about 2.6 times the plan's size per lane. The three-lane
   configuration passes the bench's throughput runs (run r17) but has not
   been laid out.
+* The lane's decode-rate assertion excuses, besides an entry held by a full
+  record queue that is not emptied and a word not yet arrived, the cycle in
+  which the lane leaves a page or ends its scan, and the cycles after a
+  page's last word while the lane waits for that decision. Neither decodes a
+  word of the page, and in both the lane is not stalled, but they are more
+  than the three causes (a full queue, a held record port, a word not
+  arrived) that the target allows. The sign-off bench builds the RTL without
+  its assertions, so only the own target check (and a bench build with
+  Verilator's --assert, run r17) holds them.
 * Three mutants survive the sign-off bench, which may not reach inside the
   design (`signoff help function`). A lane's freeze forced on whenever its
   record queue is full (23) and its early page change switched off (109)
