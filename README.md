@@ -212,9 +212,9 @@ off for hand-off and release 1.0 is not made:
   record queue that is not emptied and a word not yet arrived, the cycle in
   which the lane leaves a page or ends its scan, and the cycles after a
   page's last word while the lane waits for that decision. Neither decodes a
-  word of the page, and in both the lane is not stalled, but they are more
-  than the three causes (a full queue, a held record port, a word not
-  arrived) that the target allows. The sign-off bench builds the RTL without
+  word of the page, and in both the lane is not stalled, but they go beyond
+  the three causes that the assertion was to excuse (a full queue, a held
+  record port, a word not arrived). The sign-off bench builds the RTL without
   its assertions, so only the own target check (and a bench build with
   Verilator's --assert, run r17) holds them.
 * Three mutants survive the sign-off bench, which may not reach inside the
