@@ -139,7 +139,10 @@ global route                overflow 0, 26.06% of tracks, 1,424,722 um;
                             setup +9.2 ps, hold +8.7 ps, 140,372 cells,
                             57%
 detailed route              markers after each pass: 50,886, 7,082,
-                            5,132, then not finished
+                            5,132, 122, 1, 0
+swap (running at the end)   on the routed wires: setup +12.2 ps, hold
+                            -20.6 ps at FF; 67 cells to SLVT, setup
+                            +27.7 ps; hold step not finished
 ==========================  ===========================================
 
 At global route the stage's last setup repair reached +30.8 ps, and the
@@ -156,8 +159,14 @@ closing report (groute/setup.rpt) gives::
 
 Two of the stage's hold buffers sit on that path, one on the port and one
 at the register. r15 ended the stage at +30.6 ps. The detailed router held
-about 47 GB, up to 8 GB of it in the swap file, and ran slower than in r15:
-its first three passes took about 2 h 25 min. The session ended during its
-fourth pass, so no swap stage, final database, sign-off, own layout check,
-kit-update ECO or view came from this run.
+about 47 GB, up to 8 GB of it in the swap file, and ran slower than in r15
+(2 h 55 min for six passes against 2 h 5 min), leaving no marker. The swap
+stage then read setup +12.2 ps and hold -20.6 ps at FF on the extracted
+wires, and moved 67 cells to SLVT, which gave +27.7 ps of setup. The
+session ended during its hold step, so no final database, sign-off, own
+layout check, kit-update ECO or view came from this run, and whether the
+hold of -20.6 ps yields to the stage's flavour moves is not known. The
+detailed route stage's own report on its single extraction gave a worst
+hold path from lane 2's record queue into u_merge.turn[1] through a scan
+input, with the capture clock about 60 ps later than the launch at FF.
 

@@ -218,12 +218,12 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
    * - r17
      - 56345b2 (RTL, lane decode rate and BUSY repaired), dacb1bf (flow, frozen outline and band widths)
      - 4
-     - detailed route, fourth pass (stopped by the session's end; 5,132 markers after the third); sign-off, ECO and views not run
-     - +9.2 at global route (+26.2 at placement)
+     - swap stage, hold step (stopped by the session's end); routed with 0 markers after six passes; final, sign-off, ECO and views not run
+     - +27.7 after the swap stage's setup moves (+12.2 routed, +9.2 at global route)
      - 0.0
-     - +8.7 at global route
+     - -20.6 routed, before the swap stage's hold step (+8.7 at global route)
      - 0 (26.06% of tracks)
-     - not run
+     - 0 router markers
      - 140,372 cells at global route
      - n/a
      - r17_lane_rate.rst

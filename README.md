@@ -22,9 +22,10 @@ Commit 672ee4f repaired a lane's decode rate and STATUS.BUSY (design review,
 Changes after RTL freeze), and 56345b2 rewrote the lane's decode-rate
 assertion. The layout of this RTL, run r17 (the flow of commit dacb1bf from
 an empty build folder, with the outline, macros and pins of the frozen
-floorplan), was in its detailed route when the session that ran it ended,
-and no sign-off, own check of the layout, kit-update ECO or view has been
-made from it (runs/r17_lane_rate.rst). Every layout, sign-off and ECO figure
+floorplan), was routed with no marker and was in its swap stage when the
+session that ran it ended, and no final database, sign-off, own check of
+the layout, kit-update ECO or view has been made from it
+(runs/r17_lane_rate.rst). Every layout, sign-off and ECO figure
 in this README is of the previous RTL (commit 8a50bd4), laid out in run r15,
 and is not true of the present RTL. The RTL figures (testbench, coverage,
 mutants, own target checks) are of the present RTL.
@@ -122,11 +123,14 @@ off for hand-off and release 1.0 is not made:
   still those of the previous RTL. Run r17 built it with the flow of run r15
   and the frozen outline, band widths and pins: global route with no
   overflow (26.1% of tracks), setup +9.2 ps and hold +8.7 ps on the stage's
-  estimate (r15: +30.6 ps); its detailed route had not finished when the
-  session ended. The stage's last setup repair had reached +30.8 ps, and
-  its closing report's worst path, axi_rvalid into the fill unit's read
-  queue (u_fill.in_data), runs through two hold buffers that the last hold
-  repair put on it.
+  estimate (r15: +30.6 ps), then a detailed route that left no marker after
+  six passes. On the routed wires the swap stage read setup +12.2 ps,
+  which 67 cells moved to SLVT raised to +27.7 ps, and hold -20.6 ps at
+  FF; its hold step was running when the session ended, so whether the
+  flavour moves mend that hold is not known. At global route the stage's
+  last setup repair had reached +30.8 ps, and its closing report's worst
+  path, axi_rvalid into the fill unit's read queue (u_fill.in_data), runs
+  through two hold buffers that the last hold repair put on it.
 * Clock skew on extracted parasitics is 61.6 ps at SS and 55.0 ps at FF
   (frozen) and 65.0 and 58.0 ps (ECO) against the plan's 30 ps, and the
   port registers' spread 31.4 and 31.1 ps (frozen), 32.1 and 32.6 ps
