@@ -166,7 +166,9 @@ wires, and moved 67 cells to SLVT, which gave +27.7 ps of setup. The
 session ended during its hold step, so no final database, sign-off, own
 layout check, kit-update ECO or view came from this run, and whether the
 hold of -20.6 ps yields to the stage's flavour moves is not known. The
-detailed route stage's own report on its single extraction gave a worst
-hold path from lane 2's record queue into u_merge.turn[1] through a scan
-input, with the capture clock about 60 ps later than the launch at FF.
+detailed route stage's own report on its single extraction gave worst
+slacks of +135.1 ps (setup) and -60.8 ps (hold), and its hold report's
+first core_clk path runs from lane 2's record queue into the scan input of
+u_merge.turn[1] at -39.7 ps, with the capture clock 60 ps later than the
+launch at FF. Neither path was traced further.
 
