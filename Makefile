@@ -37,11 +37,12 @@ groute_inputs := flow/global_route.tcl $(LOAD) $(SDC)
 droute_inputs := flow/detail_route.tcl flow/fill.tcl $(LOAD)
 repair_inputs := flow/route_repair.tcl flow/port_buffers.tcl flow/eco_route.tcl flow/extract.tcl flow/extract_db.tcl flow/fill.tcl $(LOAD) $(SDC)
 swap_inputs := flow/vt_swap.tcl flow/clock_balance.tcl flow/extract_db.tcl flow/extract.tcl $(LOAD) $(SDC)
+hold_inputs := flow/hold_eco.tcl flow/eco_route.tcl flow/extract_db.tcl flow/extract.tcl flow/fill.tcl $(LOAD) $(SDC)
 cleanup_inputs := flow/route_clean.tcl flow/eco_route.tcl flow/extract.tcl $(LOAD) $(SDC)
 final_inputs := flow/finish.tcl flow/netlist.tcl flow/fill.tcl $(LOAD)
 clock_inputs := scripts/clock_report.tcl flow/extract.tcl $(LOAD) $(SDC)
 
-.PHONY: all synth floorplan scan global place cts groute droute repair repair2 repair3 cleanup swap final clock-report ci-flow checks check-floorplan check-vt check-utilization clean-flow FORCE
+.PHONY: all synth floorplan scan global place cts groute droute repair repair2 repair3 cleanup swap hold final clock-report ci-flow checks check-floorplan check-vt check-utilization clean-flow FORCE
 
 all: final
 
@@ -58,6 +59,7 @@ repair2: $(BUILD)/repair2/$(DESIGN).odb
 repair3: $(BUILD)/repair3/$(DESIGN).odb
 cleanup: $(BUILD)/cleanup/$(DESIGN).odb
 swap: $(BUILD)/swap/$(DESIGN).odb
+hold: $(BUILD)/hold/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/clock.rpt $(BUILD)/final/routed.png
 
 # The sum is rewritten only when it changes, so its date marks the last change
@@ -160,10 +162,20 @@ $(BUILD)/swap/$(DESIGN).odb: $(BUILD)/swap.sum $(BUILD)/droute/$(DESIGN).odb
 	  $(OPENROAD) flow/extract_db.tcl 2>&1 | tee $(@D)/extract.log
 	ALL_VT=1 STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/droute/$(DESIGN).odb $(OPENROAD) flow/vt_swap.tcl 2>&1 | tee $(@D)/$(DESIGN).log
 
+# Hold buffers on the endpoints that the swap stage's flavour moves leave
+# under the margin, and the changed nets routed again. With none under the
+# margin, the database goes on unchanged and nothing is routed.
+$(BUILD)/hold/$(DESIGN).odb: $(BUILD)/hold.sum $(BUILD)/swap/$(DESIGN).odb
+	@mkdir -p $(@D) && rm -f $@ $(@D)/routed.spef
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/swap/$(DESIGN).odb SPEF_OUT=$(@D)/routed.spef \
+	  $(OPENROAD) flow/extract_db.tcl 2>&1 | tee $(@D)/extract.log
+	scripts/check_memory.sh $(ROUTER_GIB)
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/swap/$(DESIGN).odb $(OPENROAD) flow/hold_eco.tcl 2>&1 | tee $(@D)/$(DESIGN).log
+
 # The final stage also writes the DEF and the netlist beside its database.
-$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final.sum $(BUILD)/swap/$(DESIGN).odb
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final.sum $(BUILD)/hold/$(DESIGN).odb
 	@mkdir -p $(@D) && rm -f $@ $(@D)/$(DESIGN).def $(@D)/$(DESIGN).v
-	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/swap/$(DESIGN).odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/$(DESIGN).log
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/hold/$(DESIGN).odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/$(DESIGN).log
 	STAGE_DIR=$(@D) STAGE_INPUT=$@ $(OPENROAD) flow/netlist.tcl 2>&1 | tee $(@D)/netlist.log
 
 # GDS from the DEF and the kit's cell layouts. KLayout finds the LEF files
