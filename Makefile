@@ -37,7 +37,7 @@ groute_inputs := flow/global_route.tcl $(LOAD) $(SDC)
 droute_inputs := flow/detail_route.tcl flow/fill.tcl $(LOAD)
 repair_inputs := flow/route_repair.tcl flow/port_buffers.tcl flow/eco_route.tcl flow/extract.tcl flow/extract_db.tcl flow/fill.tcl $(LOAD) $(SDC)
 swap_inputs := flow/vt_swap.tcl flow/clock_balance.tcl flow/extract_db.tcl flow/extract.tcl $(LOAD) $(SDC)
-hold_inputs := flow/hold_eco.tcl flow/eco_route.tcl flow/extract_db.tcl flow/extract.tcl flow/fill.tcl $(LOAD) $(SDC)
+hold_inputs := flow/hold_eco.tcl flow/extract_db.tcl flow/extract.tcl $(LOAD) $(SDC)
 cleanup_inputs := flow/route_clean.tcl flow/eco_route.tcl flow/extract.tcl $(LOAD) $(SDC)
 final_inputs := flow/finish.tcl flow/netlist.tcl flow/fill.tcl $(LOAD)
 clock_inputs := scripts/clock_report.tcl flow/extract.tcl $(LOAD) $(SDC)
@@ -162,14 +162,13 @@ $(BUILD)/swap/$(DESIGN).odb: $(BUILD)/swap.sum $(BUILD)/droute/$(DESIGN).odb
 	  $(OPENROAD) flow/extract_db.tcl 2>&1 | tee $(@D)/extract.log
 	ALL_VT=1 STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/droute/$(DESIGN).odb $(OPENROAD) flow/vt_swap.tcl 2>&1 | tee $(@D)/$(DESIGN).log
 
-# Hold buffers on the endpoints that the swap stage's flavour moves leave
-# under the margin, and the changed nets routed again. With none under the
-# margin, the database goes on unchanged and nothing is routed.
+# Buffers on paths that the swap stage leaves under the hold margin go to
+# their slower twins of the same footprint, with no wire changed. An endpoint
+# still under zero stops the stage.
 $(BUILD)/hold/$(DESIGN).odb: $(BUILD)/hold.sum $(BUILD)/swap/$(DESIGN).odb
 	@mkdir -p $(@D) && rm -f $@ $(@D)/routed.spef
 	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/swap/$(DESIGN).odb SPEF_OUT=$(@D)/routed.spef \
 	  $(OPENROAD) flow/extract_db.tcl 2>&1 | tee $(@D)/extract.log
-	scripts/check_memory.sh $(ROUTER_GIB)
 	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/swap/$(DESIGN).odb $(OPENROAD) flow/hold_eco.tcl 2>&1 | tee $(@D)/$(DESIGN).log
 
 # The final stage also writes the DEF and the netlist beside its database.

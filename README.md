@@ -240,7 +240,7 @@ Everything runs from the repository root.
 | `make ci` | the test command: model self-test, case check, the ECO's split of three-group gates against the kit's functions (`make check-eco-split`, which must also fail on a wrong split), sign-off of design, bench, coverage and mutants, the four-state run, the target checks and the three-lane bench runs, the flow through global placement with its checks, and the early sign-off run |
 | `make synth`, `floorplan`, `scan`, `global`, `place`, `cts`, `groute`, `droute`, `swap`, `hold`, `final` | the flow stages, each saving a database under build/rse/; `final` also writes the DEF, netlist and GDS |
 | `make swap` | the stage between detailed route and final, on the extracted wires and with no wire changed: cells of paths short of 20 ps of setup and drivers of pins over the slew limit move to SLVT, and cells of paths short of 3 ps of hold move one flavour slower unless setup falls under 10 ps (build/rse/swap/swaps.rpt lists every change with its reason); with SWAP_CLOCK_BALANCE=1 it first balances core_clk by the flavour of its tree cells (flow/clock_balance.tcl; not part of the flow, see the open items) |
-| `make hold` | the stage between swap and final: hold buffers on the endpoints that remain under 6 ps of hold at SS or FF on the extracted wires, setup kept above 10 ps, the new cells legalized with every other cell locked and only the changed nets and those crossing the new cells routed again with every other net held; with no endpoint under the margin the database goes on unchanged (build/rse/hold/short_endpoints.rpt and hold_buffers.rpt list the endpoints and the buffers) |
+| `make hold` | the stage between swap and final, on the extracted wires and with no wire changed: each buffer on a path under 6 ps of hold at SS or FF goes to its slower twin of the same footprint (BUFx2 to HB2xp67, same flavour) when every via on its pins lands on the twin's pin and keeps M1 spacing to its other metal, and goes back if setup falls under 10 ps; an endpoint still under zero stops the stage (build/rse/hold/short_endpoints.rpt, hold_swaps.rpt, short_endpoints_after.rpt) |
 | `make repair`, `repair2`, `repair3`, `cleanup` | the post-route repair in rounds on the detailed route database: ports buffered, slew, setup and hold mended on extracted parasitics, the changed nets routed with every other net held, then the last round's marker nets, then the whole block routed again with no net held (runs r08 and r10; not part of `make final`) |
 | `make signoff` | every stage to GDS, then side by side the frozen design's own checks, clock report and sign-off run (`make signoff-frozen`) and the kit-update ECO's (`make eco-signoff`); SIGNOFF_FLAGS=--record records the figures |
 | `make checks` | floorplan, scan, utilization and SLVT checks on the placed database |
