@@ -61,6 +61,19 @@ proc slvt_master {inst} {
   if {[$master isSequential] || [string match ICG* $name] || [string match TAPCELL* $name]} {
     return ""
   }
+  # Hold buffers come only from the hold stage (flow/hold_eco.tcl), which puts
+  # them where a path is to be slow, and the kit update bans their SLVT cells,
+  # so they go one flavour faster at most, RVT to LVT.
+  if {[string match HB* $name]} {
+    if {$vt ne "R"} {
+      return ""
+    }
+    set faster [$::db findMaster ${base}_ASAP7_75t_L]
+    if {$faster eq "NULL"} {
+      return ""
+    }
+    return $faster
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
