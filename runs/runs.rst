@@ -216,14 +216,14 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - n/a
      - r16_repeaters.rst
    * - r17
-     - 56345b2 (RTL, lane decode rate and BUSY repaired), dacb1bf (flow, frozen outline and band widths)
+     - 56345b2 (RTL, lane decode rate and BUSY repaired); dacb1bf (flow) to detailed route, 68f9bf3 (flow) from the swap stage on
      - 4
-     - swap stage, hold step (stopped by the session's end); routed with 0 markers after six passes; final, sign-off, ECO and views not run
-     - +27.7 after the swap stage's setup moves (+12.2 routed, +9.2 at global route)
+     - final, kit-update ECO, views and sign-off (frozen design: SIGNOFF PASS rse, 28 passed; ECO: SIGNOFF PASS rse_eco, 30 passed); routed with 0 markers after six passes; a first hold stage by buffers (05bc673) failed sign-off on corner spacing and was replaced by same-footprint twins
+     - +27.7 at sign-off (+9.2 at global route, +12.2 routed before the swap stage)
      - 0.0
-     - -20.6 routed, before the swap stage's hold step (+8.7 at global route)
+     - +4.1 at sign-off (+4.0 at SS); +8.7 at global route, -20.6 routed before the swap stage
      - 0 (26.06% of tracks)
-     - 0 router markers
-     - 140,372 cells at global route
-     - n/a
+     - 0 (routing and DRC checks)
+     - 140,372
+     - 19,372.4
      - r17_lane_rate.rst
