@@ -65,7 +65,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
       "+test=csr",
       "+test=random +seed=1 +seeds=2",
-      "+test=lane_rate"
+      "+test=lane_rate,lane_share"
     ]
   },
   "spec": "doc/spec.rst",

@@ -286,3 +286,20 @@ names.
      - serious
      - BUSY also counts a beat held in the merge.
      - Bench csr (status beat held for 200 cycles, STATUS read).
+   * - F3
+     - One scan whose every entry matches, with the record port ready in 30%
+       of the cycles, beside three that match nothing (bench lane_share). The
+       read bus carried 128 leaf beats in 141 to 143 cycles at four lanes and
+       in 185 at three. After F1, a lane behind its staging read in every
+       cycle and left its beats at the head of the read data, which held up
+       every other lane's beats too.
+     - serious
+     - While the descent or another lane has reads open, a lane's staging
+       writes ahead of its reads once it holds three words, so its beats
+       always fit. A word that lands as the lane's pipeline stops is kept in
+       a register instead of being read again, and a held lane reads one
+       word ahead, which gives back the port cycles that the record-bound
+       phase at three lanes needs.
+     - Bench lane_share (FIGURE lane_share_cycles, bound 132, at latency 100
+       and 250, at four and three lanes); bench workload and stalls at three
+       lanes (`make three-lanes`).

@@ -356,14 +356,26 @@ The macro has a single port and a beat is two words. Each lane keeps its last
 eight arrived words in a write staging of flops, which writes them to the
 macro one per cycle. A lane that has caught up decodes each word from the
 staging in the cycle after it lands (cut through). A lane that has fallen
-further behind reads its macro in every cycle, and the staging's writes wait
-for those reads. The fill unit counts each lane's staged words from the beats
-that it sent and from the drained words that the lane reports a cycle later,
-and it sends a beat only when the staging has room. While a lane catches up,
-the beats queued for it, and those behind them, wait at the read port, so the
-backlog drains at one word per cycle. A lane that is 64 or more words behind
-gets at most one burst in 16 cycles, so that a lane held by the record port
-leaves the bus to the others.
+further behind reads its words back from the macro, and then every word costs
+the port a write and a read. The fill unit counts each lane's staged words
+from the beats that it sent and from the drained words that the lane reports
+a cycle later, and it sends a beat only when the staging has room.
+
+Read data return in one stream, so a beat that its lane cannot take holds up
+every beat behind it. How a lane shares its port therefore depends on whether
+anyone else waits on the read bus. The fill unit tells each lane when the
+descent has a node read open or another lane has leaf bursts open. While it
+does, the lane's staging writes ahead of its reads once it holds three words,
+so that a whole burst always fits, and the lane reads in the other cycles.
+Alone on the bus, a lane reads in every cycle and its writes wait in the
+staging, so that the beats queued for it stay at the read port and its backlog
+drains at one word per cycle. A lane that is 64 or more words behind gets at
+most one burst in 16 cycles, so that a lane held by the record port leaves the
+bus to the others.
+
+A word that lands from the macro while the lane's pipeline is held is kept in
+a register rather than read again, and a held lane reads one word ahead, so
+that no port cycle is spent twice.
 
 Each lane has a four-record output queue. An entry that finds the queue full,
 with no record leaving in that cycle, holds the lane's decode pipeline until
@@ -610,6 +622,12 @@ of set read latency. Its workload run prints:
   that all match, at read latency 60. One word per cycle gives 168 records per
   256 cycles, and the bound is 63.6, with the slack of the leaf bound (132
   cycles for 128);
+* ``FIGURE lane_share_cycles N`` (run lane_share): cycles per 128 leaf beats
+  at the read port while one scan's lane is held by a record port that is
+  ready in 30% of the cycles at random and three scans that match nothing are
+  bound by the fill port, at read latency 100 (``lane_share_cycles_latency250``
+  at 250). The window runs from the beat that is a fifth of those seen up to
+  the first status beat, to that beat (bound 132);
 * ``FIGURE level_cycles N``: the most cycles that any cached inner level took
   without contention, measured at the ports as the growth of the time from
   command acceptance to the first leaf burst request from one root level to

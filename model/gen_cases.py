@@ -957,6 +957,41 @@ def case_lane_rate():
     return case
 
 
+def case_lane_share():
+    case = Case("lane_share", 112)
+    rng = case.random
+    versions = Versions(rng, 8)
+
+    # 64 full leaves of 168 entries of 24 bytes under four level 1 nodes
+    groups = []
+    for leaf in range(64):
+        groups.append([Entry(bytes([0x50, leaf + 1]) + (index + 1).to_bytes(2, "big"), 10, VERSION_ALL_ONES,
+                             versions.next_locator(), shared=0)
+                       for index in range(168)])
+    chain = make_chain(case, groups, rng, exact_high=True)
+    assert all(len(model.encode_entries(leaf.entries)) == model.MAX_USED for leaf in chain.leaves)
+    put_chain(case, chain)
+    case.roots[0] = (build_levels(case, chain.parent_items(), 2, rng, (16, 16)), 2)
+
+    def first(leaf):
+        return key_value(groups[leaf][0].key)
+
+    def last(leaf):
+        return key_value(groups[leaf][-1].key)
+
+    # Scan 0 sees every entry, so the record port holds its lane. Scans 1 to
+    # 3 see none and are bound by the fill port. Their start keys equal a
+    # separator, so each lands one leaf left and skips it (42 headers).
+    case.scan(0, first(0), last(60), 20)
+    for start in (1, 3, 5):
+        case.scan(0, first(start), last(start + 40), 5)
+
+    results = case.lines()[1]
+    assert [len(result.records) for result in results] == [61 * 168, 0, 0, 0]
+    assert [result.leaves for result in results] == [61, 42, 42, 42]
+    return case
+
+
 def case_status_wait():
     case = Case("status_wait", 111)
     rng = case.random
@@ -1017,6 +1052,7 @@ BUILDERS = {
     "unstable": case_unstable,
     "lanes": case_lanes,
     "lane_rate": case_lane_rate,
+    "lane_share": case_lane_share,
     "status_wait": case_status_wait,
     "random_1": lambda: case_random(1),
     "random_2": lambda: case_random(2),

@@ -232,6 +232,7 @@ module rse #(
   logic [LANES-1:0][5:0]  fill_burst;
   logic [LANES-1:0]       fill_behind;
   logic [LANES-1:0]       stage_drain;
+  logic [LANES-1:0]       port_shared;
   logic [LANES-1:0]       beat_valid;
   logic [255:0]           beat_data;
   logic                   beat_error;
@@ -271,6 +272,7 @@ module rse #(
     .fill_burst    (fill_burst),
     .fill_behind   (fill_behind),
     .stage_drain   (stage_drain),
+    .port_shared   (port_shared),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_error    (beat_error),
@@ -315,6 +317,7 @@ module rse #(
       .fill_behind   (fill_behind[i]),
       .beat_valid    (beat_valid[i]),
       .stage_drain   (stage_drain[i]),
+      .port_shared   (port_shared[i]),
       .beat_data     (beat_data),
       .beat_error    (beat_error),
       .rec_valid     (rec_valid[i]),

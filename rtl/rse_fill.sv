@@ -41,6 +41,7 @@ module rse_fill #(
   input  logic [LANES-1:0][5:0]  fill_burst,
   input  logic [LANES-1:0]       fill_behind,
   input  logic [LANES-1:0]       stage_drain,
+  output logic [LANES-1:0]       port_shared,
   output logic [LANES-1:0]       beat_valid,
   output logic [255:0]           beat_data,
   output logic                   beat_error,
@@ -372,6 +373,30 @@ module rse_fill #(
 
   assign node_r_data = beat_data;
 
+  // Open leaf bursts per lane. A lane is told when the descent or another
+  // lane has reads open, because its own beats must then never hold up theirs.
+  logic [LANES-1:0][7:0] lane_open;
+  logic [LANES-1:0]      lane_busy;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_busy[i] = lane_open[i] != 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_open   <= '0;
+      port_shared <= '0;
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        lane_open[i]   <= lane_open[i] + (lane_transfer[i] ? 8'd1 : 8'd0)
+                        - ((burst_pop && 2'(i) == head_lane) ? 8'd1 : 8'd0);
+        port_shared[i] <= node_ar_valid | (node_open != 2'd0) | (|(lane_busy & ~(LANES'(1) << i)));
+      end
+    end
+  end
+
   // The gate stays open while any read is open or any beat is on its way
   assign clk_req = (|fill_valid) | (|fill_ready) | node_ar_valid | node_ar_ready
                  | (ar_count != 2'd0) | (burst_count != 8'd0) | (node_open != 2'd0)
@@ -399,6 +424,7 @@ module rse_fill #(
       assert (!(in_push && in_kept == 2'd2));
       for (int i = 0; i < LANES; i++) begin
         assert (!(stage_drain[i] && stage_words[i] == 4'd0));
+        assert (!(burst_pop && 2'(i) == head_lane && lane_open[i] == 8'd0));
       end
     end
   end

@@ -2,10 +2,11 @@
 // beat. Leaf beats from the fill unit land in a 4 KiB ring (u_buf), and the
 // lane decodes one 16-byte word per cycle. The newest words are also kept in
 // flops, so a lane a few words behind decodes from there while writes go on.
-// A longer lag is read back from the macro, and the reads then come before the
-// writes, which wait in the staging. Entries are assembled from the word
-// stream, their keys rebuilt and checked in a short pipeline, and records wait
-// in a four-entry queue for the merge.
+// A longer lag is read back from the macro. The reads then come before the
+// writes, which wait in the staging, unless another stream shares the read
+// port. Entries are assembled from the word stream, their keys rebuilt and
+// checked in a short pipeline, and records wait in a four-entry queue for the
+// merge.
 module rse_lane (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,11 +33,13 @@ module rse_lane (
   // Leaf beats, in the order the lane's bursts were issued. There is no
   // ready: the fill unit counts the staging's words from the beats that it
   // sent and the words that stage_drain reports, and sends a beat only when
-  // the staging can take it.
+  // the staging can take it. port_shared is high while the descent or
+  // another lane has reads open.
   input  logic         beat_valid,
   input  logic [255:0] beat_data,
   input  logic         beat_error,
   output logic         stage_drain,
+  input  logic         port_shared,
 
   // Record and status beats, ready to go on the port. A beat moves on every
   // edge where rec_valid and rec_ready are both high. rec_many tells the
@@ -58,9 +61,13 @@ module rse_lane (
 
   // The staging keeps the last 8 words that arrived, written or not. A word
   // older than that is in the macro, and a lane that has fallen that far
-  // behind reads it back in every cycle, holding its writes in the staging
-  // until the fill unit stops sending.
+  // behind reads it back. Alone on the read port, it reads in every cycle and
+  // holds its writes in the staging until the fill unit stops sending. While
+  // the port is shared, the staging writes ahead of the reads once it holds
+  // STAGE_ROOM words, so that a whole burst always fits and the lane's beats
+  // never hold up the others.
   localparam int STAGE_WORDS = 8;
+  localparam int STAGE_ROOM  = 3;
   localparam int STAGE_BEATS = STAGE_WORDS / 2;
   localparam int STAGE_BITS  = $clog2(STAGE_WORDS);
 
@@ -140,6 +147,11 @@ module rse_lane (
   logic [9:0]   read_addr;
   logic [7:0]   read_index;
   logic [127:0] ram_rdata;
+
+  // A word that lands while the pipeline is held
+  logic         held_valid;
+  logic [127:0] held_word;
+  logic [7:0]   held_index;
 
   // Word stage
   logic [127:0] previous_word;
@@ -565,8 +577,12 @@ module rse_lane (
   logic         in_stage;
   logic         in_ring;
   logic [127:0] stage_fetch;
+  logic [127:0] flop_word;
+  logic [7:0]   flop_index;
   logic [8:0]   fetch_index;
   logic         fetch_ok;
+  logic         read_ok;
+  logic         write_first;
   logic         flop_now;
   logic       ram_ce;
   logic       ram_we;
@@ -576,13 +592,18 @@ module rse_lane (
   assign in_stage    = ~lag_words[9] & (lag_words != 10'd0) & (lag_words <= 10'(STAGE_WORDS));
   assign in_ring     = ~lag_words[9] & (lag_words > 10'(STAGE_WORDS));
   assign stage_fetch = stage_data[fetch_ptr[STAGE_BITS-1:1]][{fetch_ptr[0], 7'd0} +: 128];
+  assign flop_word   = held_valid ? held_word : stage_fetch;
+  assign flop_index  = held_valid ? held_index : fetch_index[7:0];
   assign fetch_ok    = (state == S_RUN) & ~freeze & ~flush & ~fetch_index[8];
 
   // A word still in the staging is decoded from the flops in any cycle, unless
-  // a macro read lands then. An older word is read from the ring, and the
-  // read takes the single port ahead of the staging's write.
-  assign flop_now = fetch_ok & in_stage & ~read_valid;
-  assign read_now = fetch_ok & in_ring;
+  // a macro read lands then. An older word is read from the ring, one word
+  // ahead while the pipeline is held. The read takes the single port ahead of
+  // the staging's write only while no other stream waits on the read port.
+  assign write_first = port_shared & (stage_count >= 10'(STAGE_ROOM)) & stage_keep_head;
+  assign flop_now    = fetch_ok & in_stage & ~read_valid & ~held_valid;
+  assign read_ok     = (state == S_RUN) & ~flush & ~fetch_index[8] & (~freeze | ~(held_valid | read_valid));
+  assign read_now    = read_ok & in_ring & ~write_first;
 
   assign ram_ce   = stage_write_now | read_now;
   assign ram_we   = stage_write_now;
@@ -617,10 +638,6 @@ module rse_lane (
       end else if (leave) begin
         fetch_ptr   <= decode_base_n;
         fetch_index <= '0;
-      end else if (freeze && read_valid) begin
-        // The word that lands now is dropped and read again
-        fetch_ptr   <= read_addr;
-        fetch_index <= {1'b0, read_index};
       end else if (flop_now || read_now) begin
         fetch_ptr   <= fetch_ptr + 10'd1;
         fetch_index <= fetch_index + 9'd1;
@@ -631,6 +648,27 @@ module rse_lane (
   always_ff @(posedge clk) begin
     read_addr  <= fetch_ptr;
     read_index <= fetch_index[7:0];
+  end
+
+  // A word that lands as the pipeline stops is kept for the word stage, so
+  // that the macro port is not spent on reading it again
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (begin_scan || leave || end_scan) begin
+      held_valid <= 1'b0;
+    end else if (freeze && read_valid) begin
+      held_valid <= 1'b1;
+    end else if (!freeze && !flush) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (freeze && read_valid) begin
+      held_word  <= ram_rdata;
+      held_index <= read_index;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -664,9 +702,9 @@ module rse_lane (
   logic         bad_emit;
   logic [15:0]  header_used;
 
-  assign word       = read_valid ? ram_rdata : stage_fetch;
-  assign word_go    = flop_now | (read_valid & ~freeze & ~flush);
-  assign word_index = read_valid ? read_index : fetch_index[7:0];
+  assign word       = read_valid ? ram_rdata : flop_word;
+  assign word_go    = flop_now | ((read_valid | held_valid) & ~freeze & ~flush);
+  assign word_index = read_valid ? read_index : flop_index;
   assign word_error = decode_error_valid & (word_index[7:1] >= decode_error_beat);
 
   assign start_word      = build_start[11:4];
@@ -710,7 +748,7 @@ module rse_lane (
   // entry area are counted down beside it, so the bound check needs no add.
   assign length_read  = word_go & header_done & ~entries_done & (next_start[11:4] == word_index);
   assign length_value = read_valid ? 8'(ram_rdata >> {next_start[3:0], 3'b000})
-                                   : 8'(stage_fetch >> {next_start[3:0], 3'b000});
+                                   : 8'(flop_word >> {next_start[3:0], 3'b000});
   assign length_end   = next_start + {5'd0, length_value};
   assign length_bad   = (length_value < 8'd20) | (length_value > 8'd44) | ({5'd0, length_value} > room);
   assign length_last  = {5'd0, length_value} == room;
@@ -1189,15 +1227,20 @@ module rse_lane (
       // One word per cycle. While the next word of the page has arrived, the
       // lane decodes a word or reads one from the ring in every cycle, unless
       // an entry in the decide stage waits on a full record queue that is not
-      // emptied. The cycle that leaves the page and the wait for that
-      // decision after the page's last word decode nothing of the page.
+      // emptied, or a kept staging word takes the macro port from a ring read
+      // while the read port is shared. The cycle that leaves the page and the
+      // wait for that decision after the page's last word decode nothing of
+      // the page.
       if (state == S_RUN && !(x3_valid && !x3_header && queue_count == 3'd4 && !(rec_valid && rec_ready))
+          && !(port_shared && !lag_words[9] && lag_words > 10'(STAGE_WORDS)
+               && arrive_ptr - write_ptr >= 10'(STAGE_ROOM) && stage_keep[write_ptr[STAGE_BITS-1:1]])
           && !flush && !fetch_index[8] && fetch_arrived) begin
         assert (word_go || read_now);
       end
       if (read_now) begin
         assert (fetch_written);
       end
+      assert (!(held_valid && read_valid));
       if (flop_now) begin
         assert (fetch_arrived);
       end

@@ -247,6 +247,14 @@ module rse_tb;
   localparam int RECORD_WARMUP = 64;
   bit measure_lane = 1'b0;
   longint lane_record_cycles [$];
+  bit measure_share = 1'b0;
+  longint share_beat_cycles [$];
+  longint share_beat_ready_low [$];
+  longint share_beat_valid_low [$];
+  longint share_ready_low = 0;
+  longint share_valid_low = 0;
+  longint share_end_cycle = 0;
+  int share_end_tag = -1;
 
   // Checks and summaries
   function automatic void check(bit ok, string group, string text);
@@ -370,6 +378,22 @@ module rse_tb;
 
       if (measure_lane && rec_tvalid && rec_tready && !rec_tuser[0])
         lane_record_cycles.push_back(core_cycle);
+
+      if (measure_share && share_end_cycle == 0) begin
+        if (!axi_rready)
+          share_ready_low++;
+        if (!axi_rvalid)
+          share_valid_low++;
+        if (axi_rvalid && axi_rready && axi_rid == 2'd0) begin
+          share_beat_cycles.push_back(core_cycle);
+          share_beat_ready_low.push_back(share_ready_low);
+          share_beat_valid_low.push_back(share_valid_low);
+        end
+        if (rec_tvalid && rec_tready && rec_tlast) begin
+          share_end_cycle = core_cycle;
+          share_end_tag = int'(rec_tdata[255:240]);
+        end
+      end
 
       if (rec_tvalid && rec_tready && rec_tlast)
         active--;
@@ -1075,6 +1099,68 @@ module rse_tb;
       check_counters("lane rate");
     endtask
 
+    // Three fill-bound scans beside one whose lane the record port holds. The window opens at the
+    // beat that is one fifth of the leaf beats seen up to the first status beat, and closes there.
+    task lane_share(int latency, string figure);
+      string where;
+      int pages;
+      int seen;
+      int first;
+      int beats;
+      longint cycles;
+      real value;
+      where = $sformatf("lane share at latency %0d", latency);
+      u_memory.latency = latency;
+      invalidate();
+
+      // Reseeded, so that the ready draws do not depend on the tests run before
+      void'($urandom(seed));
+      u_record.ready_pct = 30;
+      share_beat_cycles.delete();
+      share_beat_ready_low.delete();
+      share_beat_valid_low.delete();
+      share_ready_low = 0;
+      share_valid_low = 0;
+      share_end_cycle = 0;
+      share_end_tag = -1;
+      pages = u_memory.leaf_page_starts;
+
+      measure_share = 1'b1;
+      for (int scan = 0; scan < scan_count; scan++)
+        start_scan(scan, 1);
+      wait_idle(where);
+      measure_share = 1'b0;
+      u_record.ready_pct = 100;
+      check_pages(0, scan_count - 1, u_memory.leaf_page_starts - pages, where);
+
+      seen = share_beat_cycles.size();
+      first = seen / 5;
+      beats = seen - 1 - first;
+      check(beats >= 4096, "figures", $sformatf("%s: only %0d leaf beats in the window", where, beats));
+      check(share_end_tag != tag_of(0), "figures",
+            $sformatf("%s: the scan held by the record port ended before the others", where));
+      if (beats < 4096)
+        return;
+
+      cycles = share_end_cycle - share_beat_cycles[first];
+      value = 128.0 * real'(cycles) / real'(beats);
+      $display("%s: %0d leaf beats in %0d cycles, from beat %0d of %0d to the first status beat", where, beats, cycles,
+               first + 1, seen);
+      $display("%s: axi_rready low in %0d and axi_rvalid low in %0d of those cycles", where,
+               share_ready_low - share_beat_ready_low[first], share_valid_low - share_beat_valid_low[first]);
+      $display("FIGURE %s %0.1f", figure, value);
+      check(cycles * 128 <= longint'(beats) * 132, "figures",
+            $sformatf("%s: %0.1f cycles per 128 leaf beats, the specification's bound is 132", where, value));
+    endtask
+
+    task test_lane_share();
+      setup_case("lane_share", 1'b0);
+      enable();
+      lane_share(100, "lane_share_cycles");
+      lane_share(250, "lane_share_cycles_latency250");
+      check_counters("lane share");
+    endtask
+
     task test_stalls();
       u_memory.latency = 100;
       setup_case("workload", 1'b0);
@@ -1744,6 +1830,8 @@ module rse_tb;
   // Sequence
   initial begin
     realtime start_reset;
+    string tests [$];
+    int from;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -1765,21 +1853,32 @@ module rse_tb;
       bench.check_identity();
     $display("test %s, core_clk %0.3f ns, %0d lanes", test_name, core_period, lanes);
 
-    case (test_name)
-      "basic": bench.test_basic();
-      "workload": bench.test_workload();
-      "latency250": bench.test_latency250();
-      "stalls": bench.test_stalls();
-      "shapes": bench.test_shapes();
-      "errors": bench.test_errors();
-      "invalidate": bench.test_invalidate();
-      "unstable": bench.test_unstable();
-      "resets": bench.test_resets();
-      "csr": bench.test_csr();
-      "random": bench.test_random();
-      "lane_rate": bench.test_lane_rate();
-      default: stop($sformatf("unknown test %s", test_name));
-    endcase
+    // Tests listed with commas run in turn from the one reset, which keeps the sign-off bench
+    // within its twelve runs.
+    from = 0;
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name[index] == ",") begin
+        tests.push_back(test_name.substr(from, index - 1));
+        from = index + 1;
+      end
+
+    foreach (tests[index])
+      case (tests[index])
+        "basic": bench.test_basic();
+        "workload": bench.test_workload();
+        "latency250": bench.test_latency250();
+        "stalls": bench.test_stalls();
+        "shapes": bench.test_shapes();
+        "errors": bench.test_errors();
+        "invalidate": bench.test_invalidate();
+        "unstable": bench.test_unstable();
+        "resets": bench.test_resets();
+        "csr": bench.test_csr();
+        "random": bench.test_random();
+        "lane_rate": bench.test_lane_rate();
+        "lane_share": bench.test_lane_share();
+        default: stop($sformatf("unknown test %s", tests[index]));
+      endcase
     finish_run();
   end
 
