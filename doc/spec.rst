@@ -364,9 +364,10 @@ a cycle later, and it sends a beat only when the staging has room.
 Read data return in one stream, so a beat that its lane cannot take holds up
 every beat behind it. How a lane shares its port therefore depends on whether
 anyone else waits on the read bus. The fill unit tells each lane when the
-descent has a node read open or another lane has leaf bursts open. While it
-does, the lane's staging writes ahead of its reads once it holds three words,
-so that a whole burst always fits, and the lane reads in the other cycles.
+descent has a node read requested or open, or another lane has leaf bursts
+open. While it does, the lane's staging writes ahead of its reads once it
+holds three words, so that a whole burst always fits, and the lane reads in
+the other cycles.
 Alone on the bus, a lane reads in every cycle and its writes wait in the
 staging, so that the beats queued for it stay at the read port and its backlog
 drains at one word per cycle. A lane that is 64 or more words behind gets at
@@ -637,7 +638,7 @@ The descent's clock request (``clk_req`` of rse_descent, the enable of its
 gate) must be low from the third consecutive cycle in which the descent is
 idle, that is with the core reset released, scan off, no accepted request
 awaiting its response, and the request, response, invalidate and node read
-valids all low. No port shows a gate left open, so mutant 97 of the sign-off
+valids all low. No port shows a gate left open, so mutant 99 of the sign-off
 mutation run (that request stuck at 1) survives there and costs only power.
 The project's own target check (``scripts/targets.sh``) reads the request
 inside the design, holds it to this rule, and was seen to fail on that mutant.

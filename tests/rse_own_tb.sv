@@ -542,6 +542,144 @@ module rse_own_tb;
     window_open = 1'b1;
   endtask
 
+  // Ring credits. A lane asks for a burst only while at least four of its
+  // 256 ring words are free, counting every word granted and not yet fetched
+  // by the word stage, or new beats overwrite words still to be decoded. The
+  // count takes the fetch pointer alone, because a word read from the macro
+  // has left the ring.
+  int ring_words_most [LANES];
+  int ring_credit_faults = 0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_ring_monitor
+    initial ring_words_most[lane] = 0;
+
+    always @(posedge dut.g_lane[lane].lane_clk) begin
+      logic [9:0] unfetched;
+      bit fault;
+      if (checking && dut.core_rst_n_sync === 1'b1) begin
+        unfetched = dut.g_lane[lane].u_lane.alloc_ptr - dut.g_lane[lane].u_lane.fetch_ptr;
+        if (int'(unfetched) > ring_words_most[lane])
+          ring_words_most[lane] = int'(unfetched);
+        fault = 1'b0;
+        if (dut.fill_valid[lane] === 1'b1 && unfetched > 10'd252) begin
+          fault = 1'b1;
+          if (ring_credit_faults < 5)
+            $display("FAIL: lane %0d asks for a burst with %0d ring words granted and not fetched, at %0.3f ns",
+                     lane, unfetched, $realtime);
+        end else if (unfetched > 10'd256) begin
+          fault = 1'b1;
+          if (ring_credit_faults < 5)
+            $display("FAIL: lane %0d has %0d ring words granted and not fetched, at %0.3f ns", lane, unfetched,
+                     $realtime);
+        end
+        if (fault) begin
+          ring_credit_faults++;
+          failures++;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Read port sharing
+  // ------------------------------------------------------------------
+
+  // Each lane's open leaf bursts are counted from its own handshakes. A burst
+  // opens when it is granted and closes with the second of its two beats,
+  // dropped beats included. A node read stays open from its request to its
+  // last beat. A lane's port_shared must be high exactly while the descent has
+  // a node read requested or open or another lane has bursts open. It is
+  // checked once that condition has held for SHARE_STEADY samples, because
+  // the fill unit registers the flag up to two cycles late.
+  localparam int SHARE_STEADY = 3;
+
+  int     bursts_open [LANES];
+  bit     beat_second [LANES];
+  int     node_reads_open = 0;
+  bit     share_expected [LANES];
+  int     share_steady [LANES];
+  longint share_checks [2];
+  int     share_wrong = 0;
+  int     share_count_errors = 0;
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      bursts_open[lane]    = 0;
+      beat_second[lane]    = 1'b0;
+      share_expected[lane] = 1'b0;
+      share_steady[lane]   = 0;
+    end
+    share_checks = '{0, 0};
+  end
+
+  always @(negedge core_clk) begin
+    bit expected;
+    int others_open;
+    if (!checking || dut.core_rst_n_sync !== 1'b1) begin
+      node_reads_open = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        bursts_open[lane]  = 0;
+        beat_second[lane]  = 1'b0;
+        share_steady[lane] = 0;
+      end
+    end else begin
+      // Reads opened and closed
+      if (dut.node_ar_valid === 1'b1 && dut.node_ar_ready === 1'b1)
+        node_reads_open++;
+      if (dut.node_r_valid === 1'b1 && dut.node_r_last === 1'b1)
+        node_reads_open--;
+      if (node_reads_open < 0) begin
+        share_count_errors++;
+        failures++;
+        if (share_count_errors <= 5)
+          $display("FAIL: the descent's node read closed without a request, at %0.3f ns", $realtime);
+        node_reads_open = 0;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (dut.fill_valid[lane] === 1'b1 && dut.fill_ready[lane] === 1'b1)
+          bursts_open[lane]++;
+        if (dut.beat_valid[lane] === 1'b1) begin
+          if (beat_second[lane])
+            bursts_open[lane]--;
+          beat_second[lane] = ~beat_second[lane];
+        end
+        if (bursts_open[lane] < 0) begin
+          share_count_errors++;
+          failures++;
+          if (share_count_errors <= 5)
+            $display("FAIL: lane %0d closed a burst that was never granted, at %0.3f ns", lane, $realtime);
+          bursts_open[lane] = 0;
+        end
+      end
+
+      // Expected flag per lane
+      for (int lane = 0; lane < LANES; lane++) begin
+        others_open = 0;
+        for (int other = 0; other < LANES; other++)
+          if (other != lane)
+            others_open += bursts_open[other];
+        expected = dut.node_ar_valid === 1'b1 || node_reads_open > 0 || others_open > 0;
+        if (share_steady[lane] > 0 && expected == share_expected[lane]) begin
+          share_steady[lane]++;
+        end else begin
+          share_expected[lane] = expected;
+          share_steady[lane]   = 1;
+        end
+        if (share_steady[lane] >= SHARE_STEADY) begin
+          share_checks[expected]++;
+          if (dut.port_shared[lane] !== expected) begin
+            share_wrong++;
+            failures++;
+            if (share_wrong <= 5)
+              $display("FAIL: lane %0d port_shared %b at %0.3f ns, %b expected for %0d cycles (%0d node, %0d leaf reads)",
+                       lane, dut.port_shared[lane], $realtime, expected, share_steady[lane], node_reads_open,
+                       others_open);
+          end
+        end
+      end
+    end
+  end
+
   // ------------------------------------------------------------------
   // Descent monitors: child select and cycles per cached level
   // ------------------------------------------------------------------
@@ -767,6 +905,12 @@ module rse_own_tb;
       end
   endtask
 
+  // Record port stops in the stalled phase
+  localparam int RECORD_STOP_FIRST = 1500;
+  localparam int RECORD_STOP = 100;
+  localparam int RECORD_GO = 40;
+  localparam int RECORD_SPELLS = 30;
+
   task automatic test_targets();
     int alone;
     int record_alone;
@@ -782,8 +926,8 @@ module rse_own_tb;
     int decode_cycles;
 
     // One fill-bound scan alone over 48 leaves, one record-bound scan alone
-    // over 12 leaves, then all fill-bound scans together and all record-bound
-    // scans together
+    // over 12 leaves, then all fill-bound scans together, all record-bound
+    // scans together, and these again with the record port stopped in spells
     alone = -1;
     record_alone = -1;
     streaming = 0;
@@ -837,6 +981,26 @@ module rse_own_tb;
       full_cycles += window_full[lane];
     $display("record-bound scans together: %0d scans, %0d records in %0d cycles, %0d lane cycles with a full record queue",
              sending, record_beats - records, status_cycle - first_cycle, full_cycles);
+
+    // The same scans with the record port stopped, so that every lane's ring
+    // fills to its credit limit and is then read back while bursts are still
+    // granted. The first stop fills the rings from empty. A later stop of
+    // RECORD_STOP cycles refills what RECORD_GO cycles of records took, so
+    // each spell ends with full rings.
+    for (int scan = 0; scan < scan_count; scan++)
+      if (phases[scan] == 4'd1)
+        start_scan(scan);
+    target = status_beats + sending;
+    rec_tready <= 1'b0;
+    repeat (RECORD_STOP_FIRST) @(posedge core_clk);
+    for (int spell = 0; spell < RECORD_SPELLS; spell++) begin
+      rec_tready <= 1'b1;
+      repeat (RECORD_GO) @(posedge core_clk);
+      rec_tready <= 1'b0;
+      repeat (RECORD_STOP) @(posedge core_clk);
+    end
+    rec_tready <= 1'b1;
+    wait_done(target, 200000);
 
     // Descents: the level phase's pairs one at a time, the second of a pair
     // finding every level cached
@@ -948,6 +1112,28 @@ module rse_own_tb;
     if (lanes_record != 1 || longint'(record_decoded) * 132 < longint'(record_cycles) * 128) begin
       $display("MISS: a lane sending records alone decoded %0d words in %0d cycles, under 128 in 132 (%0d lanes ran)",
                record_decoded, record_cycles, lanes_record);
+      pass = 1'b0;
+    end
+
+    // Ring credits, with every ring brought to its limit
+    for (int lane = 0; lane < LANES; lane++)
+      $display("lane %0d: at most %0d ring words granted and not fetched", lane, ring_words_most[lane]);
+    $display("ring credit faults: %0d", ring_credit_faults);
+    for (int lane = 0; lane < LANES; lane++)
+      if (ring_words_most[lane] < 253) begin
+        $display("MISS: lane %0d never had fewer than four free ring words, so its credit limit went untested", lane);
+        pass = 1'b0;
+      end
+    if (ring_credit_faults > 0) begin
+      $display("MISS: a lane asked for a burst without four free ring words, or held more than its ring");
+      pass = 1'b0;
+    end
+
+    // Read port sharing
+    $display("port_shared: %0d checks low, %0d high, %0d wrong, %0d counting errors", share_checks[0],
+             share_checks[1], share_wrong, share_count_errors);
+    if (share_checks[0] == 0 || share_checks[1] == 0 || share_wrong > 0 || share_count_errors > 0) begin
+      $display("MISS: port_shared did not follow the node reads and the other lanes' open bursts");
       pass = 1'b0;
     end
 

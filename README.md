@@ -70,8 +70,8 @@ named.
 | no global-route overflow; routed with no open or short | overflow 0, 26.06% of tracks; the router left no marker; routing and DRC checks clean | no wire changed; routing and DRC checks clean | r17 global and detailed route; sign-off, r17 |
 | one 4 KiB leaf per 128 cycles (bound 132) | 128 at read latency 100 and 250 | same RTL | bench workload and latency250 |
 | one record per cycle (bound 95 per 100) | 100, and 100 after record-port stalls; the same at LANES = 3 | same RTL | bench workload and stalls, commit 672ee4f; `make three-lanes` |
-| at most 7 cycles per cached inner level | 4 (bench); 3 or 4 on 974 levels, worst 4 | same RTL | bench workload; scripts/targets.sh |
-| eight separator compares and child select in one cycle | child register loaded at the first edge after the row leaves the macros on 1,061 selects, 0 wrong | same RTL | scripts/targets.sh |
+| at most 7 cycles per cached inner level | 4 (bench); 3 or 4 on 992 levels, worst 4 | same RTL | bench workload; scripts/targets.sh |
+| eight separator compares and child select in one cycle | child register loaded at the first edge after the row leaves the macros on 1,092 selects, 0 wrong | same RTL | scripts/targets.sh |
 | one 16-byte buffer word per cycle per lane (at least 128 in 132 cycles) | one lane alone decoded 3,072 words in 3,072 cycles on a record-bound scan and 12,288 in 12,288 on a fill-bound one; a lane alone over 24 full leaves of records sends 65.6 records per 100 cycles at read latency 60 and 200 (one word a cycle, bound 63.6) | same RTL | scripts/targets.sh and bench lane_rate, commit 672ee4f |
 | no unknown control output after reset | 0 unknowns in 20,552 checks (Icarus, four-state) | same RTL | scripts/four_state.sh |
 | scan shift through every chain | 16 chains (15 of 1,394 or 1,395 flops, one of 85) pass on the final netlist, 1,555 shifts | 16 chains pass on the ECO's netlist, 1,555 shifts | scripts/scan_shift.sh, r17 |
@@ -79,7 +79,7 @@ named.
 | SLVT at most 25% of cells | 333 of 140,372 logic cells (0.24%) | 430 of 140,372 (0.31%) | scripts/slvt_share.tcl, r17 |
 | 4:1 outline at 52% starting utilization | core 485.622 x 121.230 um, die 489.942 x 125.550 um, frozen; 52.22% after global placement; utilization 56.76% | outline, pins and tree unchanged (sign-off's frozen check); 56.76% | scripts/check_floorplan.tcl in make ci; scripts/utilization.tcl, r17 |
 | coverage of lines and branches at least 90% | 99.0% and 98.8% | same RTL | signoff coverage in make ci, commit 4810c0c; sign-off, r17 |
-| mutants | 29 of 30 and 18 of 20 caught; the own target check fails on each of the three survivors | same RTL | signoff mutants in make ci, commit 4810c0c; sign-off, r17; scripts/targets.sh |
+| mutants | 27 of 30 and 19 of 20 caught; the own target check fails on each of the four survivors | same RTL | signoff mutants, commit 7c5cdc2; scripts/targets.sh |
 | static IR drop within 3% per rail | 1.39% VDD, 1.33% VSS (9.7 mV) at 104.3 mW | 1.39% VDD, 1.33% VSS (9.7 mV) at 104.9 mW | sign-off, r17 |
 | power on the workload | 104.3 mW at TT | 104.9 mW at TT | sign-off, r17 |
 | kit update: no banned cell, equal logic, macros unmoved, every change reported | n/a | no banned instance in the design before or after (none to replace); 98 cells resized in place (94 setup, 4 slew), none added, removed or moved, no net rerouted; macros unmoved; report complete, and the check fails on a copy of the report without one row; on a copy with 16 planted banned cells all were replaced and routed, report complete (run r16) | scripts/eco_check.py and sign-off's frozen check, r17; `make eco-planted`, r16 |
@@ -204,15 +204,24 @@ off for hand-off and release 1.0 is not made:
   record port, a word not arrived). The sign-off bench builds the RTL without
   its assertions, so only the own target check (and a bench build with
   Verilator's --assert, run r17) holds them.
-* Three mutants survive the sign-off bench, which may not reach inside the
-  design (`signoff help function`). A lane's freeze forced on whenever its
-  record queue is full (23) and its early page change switched off (109)
-  only cost cycles while the record port or the 3% slack of the bounds
-  hides them; the own target check fails on both (the lane's decode-rate
-  assertion in its four record-bound scans together, and its lone lanes'
-  one word a cycle). The descent's clock request forced on (97)
-  changes no port (the gate only saves power); the own target check holds that request
-  low from the third idle cycle and fails on this mutant.
+* Four mutants survive the sign-off bench of commit 7c5cdc2, which may not
+  reach inside the design (`signoff help function`), and the own target check
+  fails on each. Lane 1's count of open bursts in the fill unit with bit 2
+  stuck at 0 (4) gives the other lanes a wrong port_shared, which only moves
+  port cycles. The own target check counts every lane's open bursts from its
+  grants and beats and holds port_shared to them and to the descent's node
+  reads, and the fill unit's assertion on a burst closed while none is open
+  fails too. Lane 2's read address with bit 3 inverted (17) misjudges its
+  free ring words by eight, which matters only when the ring is full. The own
+  target check stops the record port in spells while the four record-bound
+  scans run, so that every ring fills, and holds each lane to asking for a
+  burst only with four free words. The lane's assertions on held words and
+  on a ring word read back after it was overwritten fail there as well.
+  Lane 3's freeze forced on whenever its record queue is full (24) only
+  costs cycles, and the lane's decode-rate assertion fails in the four
+  record-bound scans together. The descent's clock request forced on (99)
+  changes no port (the gate only saves power). The own target check holds
+  that request low from the third idle cycle and fails on this mutant.
 
 ## Scripts kept outside the flow
 
