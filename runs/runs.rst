@@ -227,3 +227,15 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - 140,372
      - 19,372.4
      - r17_lane_rate.rst
+   * - r18
+     - 7c5cdc2 (RTL, read port shared between lanes), from an empty build folder
+     - 4
+     - hold stage running when the work was landed; routed with 0 markers after six passes; swap stage done
+     - +25.9 after the swap stage (+30.1 at global route, -18.6 routed before the swap stage)
+     - 0.0
+     - -1.6 after the swap stage; +5.7 at global route, -9.3 routed before the swap stage
+     - 0 (26.47% of tracks)
+     - router left 0 markers; no sign-off yet
+     - 139,707 at global route
+     - n/a
+     - r18_lane_share.rst

@@ -17,9 +17,24 @@ GDS of the frozen design, and the ten RAM macros outlined
 threshold flavours in place; the picture drawn the same way from its GDS
 differs from this one in 2 of its 1,120,000 pixels, which were not traced.
 
-**Status: not signed off for hand-off.** The RTL of commits 672ee4f and 56345b2 (a lane's decode
+**Status: not signed off for hand-off.** The present RTL (commit 7c5cdc2,
+design review, Changes after RTL freeze, F3) shares the read port between
+lanes: a lane that catches up on its ring no longer holds the other lanes'
+beats (bench run lane_share, runs/r18_lane_share.rst). Its layout, run r18,
+started from an empty build folder at commit 7c5cdc2 (the next commit,
+9bd6fbf, changes only the own target check and documents) with the frozen
+outline, pins and macro placement, and has reached the hold stage: no
+global-route overflow (26.47% of tracks), detailed route with no marker
+after six passes, and on the extracted routed wires setup -18.6 ps at SS
+and hold -9.3 ps at FF before the swap stage, +25.9 ps and -1.6 ps
+(scan_in[10] to u_descent.header[47]) after it moved 124 cells' flavour.
+The hold stage was running when this work was landed, and the stages after
+it have not run. There is no sign-off of r18 yet, so the layout figures
+below are still those of run r17, which holds the RTL before that repair.
+
+The RTL of commits 672ee4f and 56345b2 (a lane's decode
 rate, STATUS.BUSY and the decode-rate assertion, design review, Changes
-after RTL freeze) is laid out in run r17 with the frozen outline, band
+after RTL freeze, F1 and F2) is laid out in run r17 with the frozen outline, band
 widths, macros and pins: from an empty build folder through detailed route
 with the flow of commit dacb1bf, then the swap, hold and final stages, the
 kit-update ECO and its views with the flow of commit 68f9bf3 on the same
@@ -58,8 +73,8 @@ the raised capacitance by flavour, with no wire changed.
 Frozen: the final database of the frozen design, kit rules. ECO: the
 kit-update ECO, extracted with the raised capacitance (+10% on M1 to M3,
 +6% on M4 to M7) at every corner. Layout figures are from run r17 (flow
-68f9bf3 after detailed route, RTL 56345b2), RTL figures from the commit
-named.
+68f9bf3 after detailed route, RTL 56345b2, before the repair of 7c5cdc2),
+RTL figures from the commit named.
 
 | Target (the specification's) | Frozen | ECO | Source |
 |---|---|---|---|
@@ -68,18 +83,18 @@ named.
 | clock skew within 30 ps at SS and FF, port registers included | 44.4 ps at SS, 38.8 ps at FF (missed, signoff/pending); port registers 28.0 and 26.8 ps | 45.2 ps at SS, 40.0 ps at FF (missed); port registers 28.2 and 27.6 ps | scripts/clock_report.tcl, r17; sign-off's own port skew check passes (16.7 ps at SS against 55.6) |
 | SRAM clock lead at least 45 ps at FF | 46.1 to 59.0 ps on all ten RAMs | 45.5 to 60.0 ps | scripts/clock_report.tcl, r17 |
 | no global-route overflow; routed with no open or short | overflow 0, 26.06% of tracks; the router left no marker; routing and DRC checks clean | no wire changed; routing and DRC checks clean | r17 global and detailed route; sign-off, r17 |
-| one 4 KiB leaf per 128 cycles (bound 132) | 128 at read latency 100 and 250 | same RTL | bench workload and latency250 |
-| one record per cycle (bound 95 per 100) | 100, and 100 after record-port stalls; the same at LANES = 3 | same RTL | bench workload and stalls, commit 672ee4f; `make three-lanes` |
-| at most 7 cycles per cached inner level | 4 (bench); 3 or 4 on 992 levels, worst 4 | same RTL | bench workload; scripts/targets.sh |
-| eight separator compares and child select in one cycle | child register loaded at the first edge after the row leaves the macros on 1,092 selects, 0 wrong | same RTL | scripts/targets.sh |
-| one 16-byte buffer word per cycle per lane (at least 128 in 132 cycles) | one lane alone decoded 3,072 words in 3,072 cycles on a record-bound scan and 12,288 in 12,288 on a fill-bound one; a lane alone over 24 full leaves of records sends 65.6 records per 100 cycles at read latency 60 and 200 (one word a cycle, bound 63.6) | same RTL | scripts/targets.sh and bench lane_rate, commit 672ee4f |
-| no unknown control output after reset | 0 unknowns in 20,552 checks (Icarus, four-state) | same RTL | scripts/four_state.sh |
+| one 4 KiB leaf per 128 cycles (bound 132) | 128 at read latency 100 and 250; 128.0 and 128.0 beside a lane held by a record port ready 30% of the time (128.0 and 128.1 at LANES = 3) | r17 holds RTL 56345b2: 142.4 and 142.7 beside the held lane (185.0 and 185.3 at LANES = 3) | bench workload, latency250 and lane_share, commit 7c5cdc2; `make three-lanes` |
+| one record per cycle (bound 95 per 100) | 100, and 100 after record-port stalls; 96 and 95 at LANES = 3 | r17 holds RTL 56345b2: 100 and 100 at both counts | bench workload and stalls, commit 7c5cdc2; `make three-lanes` |
+| at most 7 cycles per cached inner level | 4 (bench); 3 or 4 on 992 levels, worst 4 | r17 holds RTL 56345b2 | bench workload; scripts/targets.sh |
+| eight separator compares and child select in one cycle | child register loaded at the first edge after the row leaves the macros on 1,092 selects, 0 wrong | r17 holds RTL 56345b2 | scripts/targets.sh |
+| one 16-byte buffer word per cycle per lane (at least 128 in 132 cycles) | one lane alone decoded 3,072 words in 3,072 cycles on a record-bound scan and 12,288 in 12,288 on a fill-bound one; a lane alone over 24 full leaves of records sends 65.6 records per 100 cycles at read latency 60 and 200 (one word a cycle, bound 63.6) | r17 holds RTL 56345b2 | scripts/targets.sh and bench lane_rate, commit 9bd6fbf |
+| no unknown control output after reset | 0 unknowns in 20,552 checks (Icarus, four-state) | r17 holds RTL 56345b2 | scripts/four_state.sh |
 | scan shift through every chain | 16 chains (15 of 1,394 or 1,395 flops, one of 85) pass on the final netlist, 1,555 shifts | 16 chains pass on the ECO's netlist, 1,555 shifts | scripts/scan_shift.sh, r17 |
 | command and record ports 450 ps, AXI4 600 ps, registers 4.0 ns | in the constraints; sign-off's sdc, constrained and port timing pass (output setup +268.4 ps at SS) | pass (output setup +260.6 ps at SS) | constraints/, sign-off r17 |
 | SLVT at most 25% of cells | 333 of 140,372 logic cells (0.24%) | 430 of 140,372 (0.31%) | scripts/slvt_share.tcl, r17 |
 | 4:1 outline at 52% starting utilization | core 485.622 x 121.230 um, die 489.942 x 125.550 um, frozen; 52.22% after global placement; utilization 56.76% | outline, pins and tree unchanged (sign-off's frozen check); 56.76% | scripts/check_floorplan.tcl in make ci; scripts/utilization.tcl, r17 |
-| coverage of lines and branches at least 90% | 99.0% and 98.8% | same RTL | signoff coverage in make ci, commit 4810c0c; sign-off, r17 |
-| mutants | 27 of 30 and 19 of 20 caught; the own target check fails on each of the four survivors | same RTL | signoff mutants, commit 7c5cdc2; scripts/targets.sh |
+| coverage of lines and branches at least 90% | 99.0% and 98.8% | r17 holds RTL 56345b2 | signoff coverage in make ci, commit 4810c0c; sign-off, r17 |
+| mutants | 27 of 30 and 19 of 20 caught; the own target check fails on each of the four survivors | r17 holds RTL 56345b2 | signoff mutants, commit 7c5cdc2; scripts/targets.sh |
 | static IR drop within 3% per rail | 1.39% VDD, 1.33% VSS (9.7 mV) at 104.3 mW | 1.39% VDD, 1.33% VSS (9.7 mV) at 104.9 mW | sign-off, r17 |
 | power on the workload | 104.3 mW at TT | 104.9 mW at TT | sign-off, r17 |
 | kit update: no banned cell, equal logic, macros unmoved, every change reported | n/a | no banned instance in the design before or after (none to replace); 98 cells resized in place (94 setup, 4 slew), none added, removed or moved, no net rerouted; macros unmoved; report complete, and the check fails on a copy of the report without one row; on a copy with 16 planted banned cells all were replaced and routed, report complete (run r16) | scripts/eco_check.py and sign-off's frozen check, r17; `make eco-planted`, r16 |
@@ -88,7 +103,8 @@ named.
 
 Closed: the specification, interface description and review table (doc/),
 the reference model and its cases, the full RTL at LANES = 4 with the
-repair of commit 672ee4f, the testbench with twelve runs, and `signoff run
+repairs of commits 672ee4f and 7c5cdc2, the testbench with twelve runs
+(lane_share runs in lane_rate's, since the bench allows twelve), and `signoff run
 signoff/rse.toml --only lock,design,bench,coverage,mutants` (PASS in make
 ci). Four lanes were chosen when three still missed the record-bound phase
 (83 to 84 records per 100 cycles, run r01); since the repair the bench's
@@ -108,6 +124,26 @@ doc/integration.rst describes the post-ECO block of run r17.
 
 Open (signoff/pending holds the clock skew row); the block is not signed
 off for hand-off and release 1.0 is not made:
+
+* The present RTL (7c5cdc2) is not yet laid out to the end: run r18
+  reached the hold stage (status above; runs/r18_lane_share.rst), with
+  three scan-in endpoints still short of hold by 1.2 to 1.6 ps at FF after
+  the swap stage. The hold and final stages, the whole sign-off, the project's own
+  checks on the layout, the kit-update ECO and its views remain to be run
+  on it, and the table above, the views under views/ and
+  doc/integration.rst still describe run r17, whose RTL lets a lane that
+  catches up hold the read port.
+* At LANES = 3 the record-bound figures are 96 and, after record-port
+  stalls, 95 against the bound of 95 (the block is built at four lanes,
+  where both are 100). Writing the staging first while the port is shared
+  costs each lane whose words pass through its ring a write and a read per
+  word, and with three record-bound scans every ring is full.
+* Bench run lane_share measures the whole read bus only, so a fill unit
+  that starved the held lane would pass it, and the limit of one burst in
+  16 cycles for a lane 64 words behind is not checked by itself. At three
+  lanes the fourth scan waits for a lane until the window has closed. The
+  record port's ready draws were checked at 10% to 100% only on scratch
+  copies of the bench (128.0 to 128.9).
 
 * Clock skew on extracted parasitics is 44.4 ps at SS and 38.8 ps at FF on
   the frozen design of run r17 and 45.2 ps at SS and 40.0 ps at FF on the ECO's, against the
@@ -254,7 +290,7 @@ Everything runs from the repository root.
 | `make views`, `make check-views` | the hand-off views of the final database (LEF abstract, Liberty at SS, TT and FF, SPEF, SDC of each mode) into build/rse/views/, and their own check |
 | `make eco`, `make eco-views`, `make eco-check`, `make eco-signoff` | the kit-update ECO on the final database (banned cells replaced and routed if any, then setup, slew and hold repaired under the raised wire capacitance by flavour, build/rse/eco_swap/eco_report.csv), its views into build/rse/views_eco/ with their check (`make eco-views-commit` copies the LEF and Liberty to views/), the ECO's check (no banned cell, macros in place, every changed instance in the report; then the same check must fail on a copy of the report without its first row), and all its own checks with its sign-off run |
 | `make eco-planted` | the kit-update ECO's edit stage on a copy of the final database with 16 banned cells planted (scripts/plant_banned.tcl), then the ECO's check against that copy, in build/rse/eco_planted/ (run r16; needs the router's memory) |
-| `make three-lanes` | the bench's throughput runs (workload, latency250, stalls, lane_rate) on a copy of the RTL whose LANES default is 3 (scripts/bench_three_lanes.sh) |
+| `make three-lanes` | the bench's throughput runs (workload, latency250, stalls, lane_rate, lane_share) on a copy of the RTL whose LANES default is 3 (scripts/bench_three_lanes.sh) |
 | `make clock-report CLOCK_STAGE=cts` | clock insertion, skew and RAM lead at SS and FF, held to 30 ps and 45 ps |
 | `python3 model/gen_cases.py` | rebuild tests/cases from the reference model |
 | `signoff run signoff/rse.toml`, `signoff run signoff/rse_eco.toml --out build/signoff/rse_eco` | the full sign-off of the frozen design and of the kit-update ECO (run r17: SIGNOFF PASS rse, 28 checks; SIGNOFF PASS rse_eco, 30 checks) |
