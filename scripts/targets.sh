@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Targets that sign-off does not measure: own Verilator run of the RTL with
 # monitors inside the lanes and the descent. Any arguments are files that
-# stand in for the RTL files of the same name.
+# stand in for the RTL files of the same name. TARGETS_OUT names another
+# build folder.
 set -euo pipefail
 
-out=build/verif/targets
+out=${TARGETS_OUT:-build/verif/targets}
 threads=${THREADS:-3}
 
 for tool in python3 verilator; do

@@ -681,6 +681,123 @@ module rse_own_tb;
   end
 
   // ------------------------------------------------------------------
+  // Burst spacing of lanes that are behind
+  // ------------------------------------------------------------------
+
+  // A lane is behind while 64 or more words have arrived in its ring and not
+  // been fetched by its word stage. That is taken from the lane's arrive_ptr
+  // and fetch_ptr, not from its fill_behind flag, so a wrong flag is caught as
+  // well. Leaf bursts are counted at the AR handshake and matched to lanes in
+  // grant order, which the AR queue keeps. Two bursts of one lane that is
+  // behind in every cycle from the first to the second must be at least
+  // BEHIND_SPACING cycles apart. The fill unit grants from pointers that are
+  // three cycles older than the handshake, which still lies in that window.
+  // axi_arready stays high here, so every handshake follows its grant by the
+  // same delay. A test that stalls it would have to time the grants instead.
+  localparam logic [9:0] BEHIND_WORDS = 10'd64;
+  localparam int BEHIND_SPACING = 16;
+
+  logic [LANES-1:0] lane_behind;
+  logic [37:0]      grant_address [$];
+  int               grant_lane [$];
+  bit               behind_window [LANES];
+  bit               behind_before [LANES];
+  int               behind_phases [LANES];
+  int               behind_bursts [LANES];
+  longint           behind_cycle = 0;
+  longint           burst_last [LANES];
+  int               behind_spacing_least = -1;
+  int               behind_close = 0;
+  int               burst_match_errors = 0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_behind
+    logic [9:0] lag;
+
+    assign lag = dut.g_lane[lane].u_lane.arrive_ptr - dut.g_lane[lane].u_lane.fetch_ptr;
+    assign lane_behind[lane] = !lag[9] && lag >= BEHIND_WORDS;
+  end
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      behind_phases[lane] = 0;
+      behind_bursts[lane] = 0;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    int burst_lane;
+    int spacing;
+    logic [37:0] address;
+
+    // Counted here, because core_cycle() can round down at a falling edge
+    behind_cycle++;
+
+    if (!checking || dut.core_rst_n_sync !== 1'b1) begin
+      grant_address.delete();
+      grant_lane.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        burst_last[lane]    = -1;
+        behind_window[lane] = 1'b0;
+        behind_before[lane] = 1'b0;
+      end
+    end else begin
+      // Grants, in order
+      for (int lane = 0; lane < LANES; lane++)
+        if (dut.fill_valid[lane] === 1'b1 && dut.fill_ready[lane] === 1'b1) begin
+          grant_address.push_back({dut.fill_page[lane], dut.fill_burst[lane]});
+          grant_lane.push_back(lane);
+        end
+
+      // Leaf burst at the AR port
+      burst_lane = -1;
+      if (axi_arvalid === 1'b1 && axi_arready && axi_arid === 2'd0) begin
+        if (grant_lane.size() == 0) begin
+          burst_match_errors++;
+          failures++;
+          if (burst_match_errors <= 5)
+            $display("FAIL: leaf burst at %h with no lane granted, at %0.3f ns", axi_araddr, $realtime);
+        end else begin
+          address    = grant_address.pop_front();
+          burst_lane = grant_lane.pop_front();
+          if (axi_araddr !== {address, 6'd0}) begin
+            burst_match_errors++;
+            failures++;
+            if (burst_match_errors <= 5)
+              $display("FAIL: leaf burst at %h where lane %0d was granted %h, at %0.3f ns", axi_araddr, burst_lane,
+                       {address, 6'd0}, $realtime);
+          end
+        end
+      end
+
+      // Spacing per lane
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_behind[lane] && !behind_before[lane])
+          behind_phases[lane]++;
+        behind_before[lane] = lane_behind[lane];
+        if (!lane_behind[lane])
+          behind_window[lane] = 1'b0;
+        if (burst_lane == lane) begin
+          if (behind_window[lane]) begin
+            spacing = int'(behind_cycle - burst_last[lane]);
+            behind_bursts[lane]++;
+            if (behind_spacing_least < 0 || spacing < behind_spacing_least)
+              behind_spacing_least = spacing;
+            if (spacing < BEHIND_SPACING) begin
+              behind_close++;
+              failures++;
+              if (behind_close <= 5)
+                $display("FAIL: lane %0d, behind, got leaf bursts %0d cycles apart, the second at %h at %0.3f ns",
+                         lane, spacing, axi_araddr, $realtime);
+            end
+          end
+          burst_last[lane]    = behind_cycle;
+          behind_window[lane] = lane_behind[lane];
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Descent monitors: child select and cycles per cached level
   // ------------------------------------------------------------------
 
@@ -1074,6 +1191,7 @@ module rse_own_tb;
     real rate;
     real worst_rate;
     longint skipped;
+    int bursts_behind;
     pass = failures == 0;
 
     // Buffer use while a fill word waits
@@ -1134,6 +1252,26 @@ module rse_own_tb;
              share_checks[1], share_wrong, share_count_errors);
     if (share_checks[0] == 0 || share_checks[1] == 0 || share_wrong > 0 || share_count_errors > 0) begin
       $display("MISS: port_shared did not follow the node reads and the other lanes' open bursts");
+      pass = 1'b0;
+    end
+
+    // Burst spacing while behind
+    bursts_behind = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d: %0d phases behind, %0d bursts that followed a burst with the lane behind between them",
+               lane, behind_phases[lane], behind_bursts[lane]);
+      bursts_behind += behind_bursts[lane];
+    end
+    $display("FIGURE behind_burst_spacing %0d (least of %0d bursts to lanes behind, %0d under %0d cycles)",
+             behind_spacing_least, bursts_behind, behind_close, BEHIND_SPACING);
+    for (int lane = 0; lane < LANES; lane++)
+      if (behind_bursts[lane] == 0) begin
+        $display("MISS: lane %0d got no two bursts while behind, so its burst spacing went untested", lane);
+        pass = 1'b0;
+      end
+    if (behind_close > 0 || burst_match_errors > 0) begin
+      $display("MISS: a lane 64 or more words behind got two bursts within %0d cycles, or a leaf burst matched no grant (%0d)",
+               BEHIND_SPACING, burst_match_errors);
       pass = 1'b0;
     end
 
