@@ -7,7 +7,7 @@ kit_inputs := scripts/banned_cells.py scripts/scale_rc.py $(PLATFORM_DIR)/rcx_pa
 	$(PLATFORM_DIR)/setRC.tcl $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*.lib*)
 eco_edit_inputs := flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/extract_db.tcl flow/fill.tcl $(LOAD) $(SDC)
 eco_cleanup_inputs := flow/eco_clean.tcl $(cleanup_inputs)
-eco_swap_inputs := $(swap_inputs)
+eco_swap_inputs := $(swap_inputs) flow/eco_slew.tcl
 eco_final_inputs := $(final_inputs)
 
 .PHONY: kit eco eco-check eco-signoff eco-views eco-views-commit
@@ -59,13 +59,15 @@ $(BUILD)/eco_cleanup/$(DESIGN).odb: $(BUILD)/eco_cleanup.sum $(BUILD)/eco_edit/$
 
 # Setup, slew and hold repaired under the raised capacitance by threshold
 # flavour, as in the frozen design's swap stage, with the clock tree left as
-# it is. No wire changes. The stage completes the ECO report.
+# it is, then registers that still drive a pin over the slew limit moved to
+# SLVT. No wire changes. The stage completes the ECO report.
 $(BUILD)/eco_swap/$(DESIGN).odb: $(BUILD)/eco_swap.sum $(BUILD)/eco_cleanup/$(DESIGN).odb $(KIT)/rcx_patterns.rules
 	@mkdir -p $(@D) && rm -f $@ $(@D)/routed.spef $(@D)/eco_report.csv $(@D)/eco_summary.txt
 	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/eco_cleanup/$(DESIGN).odb ECO_RULES=$(KIT)/rcx_patterns.rules \
 	  SPEF_OUT=$(@D)/routed.spef $(OPENROAD) flow/extract_db.tcl 2>&1 | tee $(@D)/extract.log
 	ALL_VT=1 SWAP_CLOCK_BALANCE=0 ECO_REPORT_IN=$(BUILD)/eco_edit/eco_report.csv STAGE_DIR=$(@D) \
 	  STAGE_INPUT=$(BUILD)/eco_cleanup/$(DESIGN).odb $(OPENROAD) flow/vt_swap.tcl 2>&1 | tee $(@D)/$(DESIGN).log
+	ALL_VT=1 STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/$(DESIGN).odb $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(@D)/slew.log
 
 # DEF, netlist and GDS, as in the final stage
 $(ECO)/$(DESIGN).odb: $(BUILD)/eco_final.sum $(BUILD)/eco_swap/$(DESIGN).odb
