@@ -5,7 +5,7 @@ Integration notes
 These notes are for whoever places the range scan engine (block ``rse``) in
 the chip. They describe the block after the kit-update ECO: the views that
 it hands over, how to join its supplies and clocks, what its ports expect,
-and the rules that the chip must keep. Figures are from run r17: the views
+and the rules that the chip must keep. Figures are from run r18: the views
 that ``make eco-views`` built from the ECO's database (build/rse/eco/rse.odb),
 extracted with the kit update's raised wire capacitance, and the ECO's
 sign-off run (the README names the commit). The ECO changed only threshold
@@ -84,7 +84,7 @@ The chip's grid joins them on M9 (or from the pad layer), at enough points
 along each strap that its own drop stays small: the IR-drop limit of 3% of
 the supply is shared between the chip and the block, since their drops add.
 The block's own static drop was 1.39% on VDD and 1.33% on VSS (9.7 mV, at
-a lane RAM) at 104.9 mW at TT in run r17's sign-off of the ECO's block, fed
+a lane RAM) at 105.3 mW at TT in run r18's sign-off of the ECO's block, fed
 over all its M9 pins; the chip's grid up to the block's pins therefore has
 about 1.6% of the supply left.
 
@@ -110,18 +110,18 @@ tree clocks ahead of the flops, and the most at a flop:
 Clock       Corner  Insertion min   Insertion max   Mean at the registers,
                     (ps)            (ps)            as sign-off counts (ps)
 ==========  ======  ==============  ==============  ======================
-core_clk    SS      316.5           469.2           462.7
-core_clk    TT      244.2           361.5           349.5
-core_clk    FF      199.3           300.5           285.8
-reg_clk     SS      45.3            51.9            70.1
-reg_clk     TT      34.6            39.5            50.7
-reg_clk     FF      28.7            32.9            40.0
+core_clk    SS      336.2           474.0           473.9
+core_clk    TT      252.5           362.6           356.0
+core_clk    FF      205.1           301.9           289.9
+reg_clk     SS      45.4            53.1            73.0
+reg_clk     TT      34.4            40.5            52.3
+reg_clk     FF      28.2            33.6            41.0
 ==========  ======  ==============  ==============  ======================
 
 The mean in the last column is measured from an ideal clock source through the
 BUFx2 driver that the SDC puts on each input, which adds about 20 ps at SS;
 the models count from the pin itself. On the extracted wires the core_clk
-registers spread over 45.2 ps at SS and 40.0 ps at FF (run r17's
+registers spread over 41.5 ps at SS and 33.2 ps at FF (run r18's
 clock report on the ECO's database), more than the 30 ps that the tree was
 built for; the block's own hold and setup are met with that spread.
 
@@ -132,12 +132,12 @@ tables:
 Clock       Corner  Clock to output    Input setup   Input hold
                     (ps)               at most (ps)  at most (ps)
 ==========  ======  =================  ============  ============
-core_clk    SS      530.2 to 678.8     74.9          357.1
-core_clk    TT      391.6 to 504.9     62.0          268.8
-core_clk    FF      312.6 to 405.4     58.2          222.0
-reg_clk     SS      149.2 to 180.5     76.6          3.0
-reg_clk     TT      105.6 to 128.5     48.6          9.1
-reg_clk     FF      81.3 to 99.1       35.2          10.7
+core_clk    SS      547.8 to 707.5     63.4          359.3
+core_clk    TT      406.4 to 525.1     47.8          275.9
+core_clk    FF      321.4 to 420.3     48.4          232.1
+reg_clk     SS      150.6 to 181.5     76.9          3.6
+reg_clk     TT      106.4 to 129.0     48.4          5.2
+reg_clk     FF      81.6 to 99.2       34.8          9.1
 ==========  ======  =================  ============  ============
 
 The large hold figures on core_clk inputs are the block's clock insertion: a
@@ -173,8 +173,8 @@ scan_en and scan_mode are held at 0 in function.
 
 rse_func.sdc and rse_shift.sdc hold these constraints written out flat, as
 the block was timed (clocks propagated). Their budgets name a register clock
-pin inside the block as reference (u_fill.in_data[310]$_DFFE_PP_/CLK for
-core_clk, u_csr.csr_rdata[22]$_SDFFE_PN0P_/CLK for reg_clk), the one
+pin inside the block as reference (g_lane[1].u_lane.queue_data[303]$_DFFE_PP_/CLK
+for core_clk, u_csr.csr_rdata[4]$_SDFFE_PN0P_/CLK for reg_clk), the one
 nearest the mean at SS, TT and FF together, so they serve flat timing with
 rse.v and rse.spef. The sources are constraints/rse_func.sdc and
 rse_shift.sdc.
@@ -202,21 +202,21 @@ Scan chains and shift
 =====================
 
 The block has 16 scan chains, scan_in[n] to scan_out[n]. Chains 0 to 14 run
-on core_clk, the even ones with 1,395 flops and the odd ones with 1,394,
-chain 15 on reg_clk with 85 flops (21,003 scan flops in all). The scan flop
+on core_clk, the even ones with 1,433 flops and the odd ones with 1,434,
+chain 15 on reg_clk with 85 flops (21,587 scan flops in all). The scan flop
 (SDFHx1) has only an inverted output, so chains 0, 2, 4, 6, 8, 10, 12, 14
 and 15 invert from input to output and the others do not. To shift, hold scan_mode and scan_en at 1 and clock
 both clocks at 10 ns (100 MHz); a chain's output is known after as many
-shifts as it has flops, 1,395 at most. scan_mode also passes each raw reset
+shifts as it has flops, 1,434 at most. scan_mode also passes each raw reset
 pin through its synchronizer, and scan_en enables every clock gate.
 
 In shift mode the scan ports have 2000 ps of input and output delay against
 the 10 ns clocks (rse_shift.sdc), and the functional ports keep their
 functional budgets. scan_en changes only between shift bursts: the block
 bounds it by one shift period and checks no hold on it, so the tester must
-hold it steady for a period before and after a burst. Run r17's sign-off of
-the ECO's block met shift-mode setup with +5.82 ns at SS and hold with
-+4.9 ps at FF (+6.0 ps at SS), and a shift simulation of the ECO's netlist
+hold it steady for a period before and after a burst. Run r18's sign-off of
+the ECO's block met shift-mode setup with +5.81 ns at SS and hold with
++3.2 ps at FF (+6.6 ps at SS), and a shift simulation of the ECO's netlist
 (scripts/scan_shift.sh) passed all 16 chains.
 
 Resets
@@ -228,8 +228,8 @@ with core_rst_n or be idle while it is low, because a record packet or read
 data still owed across a core reset would otherwise be joined to a later one.
 The register partner must be reset with reg_rst_n. The first access after a
 reset may come in the first cycle after the pin rises; it is served three
-clock edges later. doc/spec.rst (Clocks, resets and modes) and
-doc/interface.rst (Reset timing) say what each reset clears.
+clock edges later. The specification (Clocks, resets and modes) and the
+interface description (Reset timing) say what each reset clears.
 
 Rebuilding the views
 ====================
@@ -248,6 +248,5 @@ built ones. ``make views`` and ``make check-views`` do the same for the
 frozen design's database (build/rse/final/rse.odb) into build/rse/views/.
 
 The rules never run a flow stage: a view is rebuilt when the database, its
-script or the constraints change. In run r17 the ECO's views took about 11
-minutes with three sessions side by side, beside the frozen design's
-sign-off.
+script or the constraints change. In run r18 the ECO's views took about 8
+minutes with three sessions side by side.

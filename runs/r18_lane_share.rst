@@ -101,12 +101,151 @@ swap                        on the extracted routed wires: setup
                             -18.6 ps, hold -9.3 ps; 116 cells to SLVT for
                             setup, 1 slew driver, 7 cells one flavour
                             slower for hold; setup +25.9 ps, hold -1.6 ps
-hold                        running when the work was landed
+hold                        12 endpoints under the 6 ps margin; 8
+                            buffers replaced by their slower twins
+                            (BUFx2 to HB2xp67), 6 refused where a via
+                            would not fit; setup +25.9 ps, hold +3.1 ps,
+                            6 endpoints still under 6 ps, none under 0
+final                       139,707 cells, utilization 57.08% (57.43%
+                            with taps), SLVT 583 cells (0.42%)
 ==========================  ===========================================
 
-After the swap stage three endpoints from scan inputs miss hold at FF
+After the swap stage three endpoints from scan inputs missed hold at FF
 (scan_in[10] to u_descent.header[47] -1.6 ps, scan_in[2] to
 u_dispatch.entry1_command[163] -1.3 ps, scan_in[11] to
-u_descent.prefix[12] -1.2 ps), which the hold stage is for. The hold and
-final stages, the whole sign-off, the own checks on the layout, the
-kit-update ECO and its views have not been run on r18.
+u_descent.prefix[12] -1.2 ps). The hold stage mended them with slower twins
+of their port buffers. The session that ran the swap stage ended before the
+hold stage finished, and the next one ran ``make final eco FLOW_THREADS=12``
+on the same build folder, which started again from the hold stage (the
+stages before it were reused by their content sums).
+
+Sign-off of the frozen design
+=============================
+
+``make signoff-frozen SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` ran at
+commit 599c268, with the own target check's new monitor of the burst
+spacing of lanes that are behind (committed as 2153be7 while the run went
+on) in the working tree; scripts/targets.sh run again alone at 2153be7
+gave the same figures. It ended::
+
+  SIGNOFF PASS rse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+* Setup +25.9 ps at SS (lane 0's fetch_ptr[0] to suffix[170]), +145.3 at
+  TT, +193.3 at FF, +5.82 ns in shift; hold +5.1 ps at SS (u_merge
+  beat_data[497] to beat_data[499]/SI), +7.0 at TT, +3.1 at FF
+  (cmd_data[191] to u_dispatch.port_data[191]), the same in shift; output
+  setup +304.6 ps at SS.
+* Sign-off's port skew 21.2 ps at SS against 55.6; slew and capacitance
+  clean (worst slew 312.4 ps at u_descent.count[1]/SI against 320).
+* Routing clean (0 of 139,785 nets open, no short, no rule violation),
+  DRC clean on 128 of the 637 windows, LVS, equivalence, crossings and
+  gate-level simulation pass; IR drop 1.39% on VDD and 1.33% on VSS
+  (9.7 mV at lane 3's RAM); 104.7 mW at TT on the workload; wire length
+  1,187,009 um.
+* Mutants 27 of 30 and 19 of 20, coverage 99.1% of lines and 98.9% of
+  branches.
+* Own checks: scan shift through all 16 chains (SCAN PASS, 1,594 shifts,
+  21,587 scan flops), FOUR-STATE PASS, TARGETS PASS (lone-lane decode
+  1.00000, burst spacing of lanes behind 16 cycles at least over 3,284
+  bursts, cached levels 4), utilization 57.08%, SLVT 0.42%.
+* The clock report fails::
+
+    FAIL core_clk skew at SS is 41.7 ps, over 30
+    FAIL core_clk port register skew at SS is 30.3 ps, over 30
+    FAIL core_clk skew at FF is 31.8 ps, over 30
+    FAIL u_descent.u_cache.u_ptr0.u_ram leads its registers by 36.5 ps at FF, under 45
+    FAIL u_descent.u_cache.u_ptr1.u_ram leads its registers by 35.3 ps at FF, under 45
+
+  Skew is lower than r17's (44.4 and 38.8 ps) but still over the plan's
+  30 ps, and the port registers now spread by 30.3 ps at SS (r17: 28.0).
+  The two pointer RAMs of the node cache lead their registers by 35.3 and
+  36.5 ps at FF (r17: 49.5 and 49.7). The tree stage hung them on
+  descent_clk's branch clknet_2_1_0 and judged the lead on placement
+  parasitics (its target is 55 ps at FF); on the extracted wires their
+  registers come earlier. Hold at the RAM inputs is met at sign-off (the
+  plan allows hold buffers where the lead falls short), but the lead is
+  under the plan's 45 ps.
+
+Kit-update ECO
+==============
+
+``make final eco FLOW_THREADS=12`` ran the ECO on the final database. The
+edit stage found no banned instance and routed no net. Under the raised
+capacitance it read setup -0.3 ps, hold +3.2 ps and 11 pins over the slew
+limit. The swap stage moved 288 cells to SLVT for setup and 2 slew drivers,
+and ended at setup +20.6 ps, but it left eight pins over the limit, since
+their driver is a register and the swap stage keeps registers in their
+flavour::
+
+  slew: 11 pins over the limit, 2 drivers to SLVT, 8 pins left
+  place23740/A                          320.00  326.38   -6.38 (VIOLATED)
+  u_fill.cell_3024/A                    320.00  323.83   -3.83 (VIOLATED)
+  u_fill.second_beat$_SDFFE_PN0P_/QN    320.00  323.74   -3.74 (VIOLATED)
+
+The views were built from that database and ``make eco-signoff`` started;
+its electrical check failed on the same pins (``fail slew/func/SS: 8 pins
+over; worst place23740/A 0.3264 ns (at most 0.32)``), and the run was
+stopped. All eight pins are on the net of u_fill.second_beat, an LVT SDFHx1
+with seven loads. Commit 5b33799 adds a step to the ECO's swap stage
+(flow/eco_slew.tcl): a register that still drives a pin over the limit goes
+to its SLVT twin, which has the same layout, unless it feeds a RAM input,
+and goes back if a hold path falls under 3 ps. The frozen design's swap
+stage is unchanged. The ECO's swap stage then ran again::
+
+  slew: 8 pins over the limit, 1 registers to SLVT
+  slew: 1 registers kept at SLVT, 0 back for hold, 0 pins left
+  Instances changed: 291
+    resized (repair (setup)): 288
+    resized (repair (slew)): 3
+
+``make eco eco-views-commit`` rebuilt the ECO's final database and views
+(VIEWS PASS; the LEF abstract equal to the committed one, the three Liberty
+models copied to views/), and ``make eco-signoff SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--record`` ended::
+
+  SIGNOFF PASS rse_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+* Setup +20.6 ps at SS (lane 2's held_valid to entry_begin[27]), +142.5 at
+  TT, +189.9 at FF, +5.81 ns in shift; hold +6.6 ps at SS, +8.6 at TT,
+  +3.2 at FF (u_dispatch.ctx_leaf[19] to u_descent.beat_header[7]/SI), the
+  same in shift; output setup +301.4 ps at SS; sign-off's port skew
+  19.2 ps at SS.
+* Worst slew 319.5 ps at u_fill.cell_3233/B1 (limit 320), so the kit update
+  leaves almost no slew margin.
+* The frozen outline, pins, pin order, ports and clock tree unchanged; the
+  committed views equal the rebuilt ones; IR drop 1.39% on VDD and 1.33%
+  on VSS; 105.3 mW at TT.
+* Own checks: eco_check PASS (291 instances changed between the DEFs, 291
+  in the report, no banned cell, 10 macros in place), and it fails as it
+  must on a report without g_lane[0].u_lane.cell_10369; scan shift on the
+  ECO's netlist passes (1,594 shifts); utilization 57.08%; SLVT 873 of
+  139,707 (0.62%).
+* The clock report under the raised capacitance fails::
+
+    FAIL core_clk skew at SS is 41.5 ps, over 30
+    FAIL core_clk skew at FF is 33.2 ps, over 30
+    FAIL u_descent.u_cache.u_ptr0.u_ram leads its registers by 35.9 ps at FF, under 45
+    FAIL u_descent.u_cache.u_ptr1.u_ram leads its registers by 34.7 ps at FF, under 45
+
+  The port registers spread by 28.5 and 27.7 ps, within the budget.
+
+A second DRC draw on the frozen design (``signoff run signoff/rse.toml
+--only drc --seed 2``, its own output folder) passed in 793 s. The routed
+picture (runs/r18_routed.png) is drawn from the final GDS of the frozen
+design by the final stage.
+
+Before and after, on the sign-off runs of each layout:
+
+==========================  ================  ================
+Figure                      r17 (56345b2)     r18 (7c5cdc2)
+==========================  ================  ================
+frozen setup SS / FF        +27.7 / +191.2    +25.9 / +193.3
+frozen hold SS / FF         +4.0 / +4.1       +5.1 / +3.1
+ECO setup SS                +20.1             +20.6
+ECO hold SS / FF            +6.0 / +4.9       +6.6 / +3.2
+skew SS / FF, frozen        44.4 / 38.8       41.7 / 31.8
+port registers SS, frozen   28.0              30.3
+least RAM lead FF, frozen   46.1              35.3
+ECO cells changed           98                291
+power at TT, ECO (mW)       104.9             105.3
+==========================  ================  ================

@@ -228,14 +228,14 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - 19,372.4
      - r17_lane_rate.rst
    * - r18
-     - 7c5cdc2 (RTL, read port shared between lanes), from an empty build folder
+     - 7c5cdc2 (RTL, read port shared between lanes, and flow), from an empty build folder, restarted once at the hold stage; the ECO's swap stage again at 5b33799 (register slew step)
      - 4
-     - hold stage running when the work was landed; routed with 0 markers after six passes; swap stage done
-     - +25.9 after the swap stage (+30.1 at global route, -18.6 routed before the swap stage)
+     - final, kit-update ECO, views and sign-off (frozen design: SIGNOFF PASS rse, 28 passed; ECO: SIGNOFF PASS rse_eco, 30 passed, after a first ECO failed electrical on 8 pins of a register's net); routed with 0 markers after six passes; own clock report fails (skew and RAM lead rows)
+     - +25.9 at sign-off (+30.1 at global route, -18.6 routed before the swap stage); ECO +20.6
      - 0.0
-     - -1.6 after the swap stage; +5.7 at global route, -9.3 routed before the swap stage
+     - +3.1 at sign-off (+5.1 at SS); +5.7 at global route, -9.3 routed before the swap stage; ECO +3.2 (+6.6 at SS)
      - 0 (26.47% of tracks)
-     - router left 0 markers; no sign-off yet
-     - 139,707 at global route
-     - n/a
+     - 0 (routing and DRC checks, two DRC draws)
+     - 139,707; ECO 291 resized
+     - 19,556.9
      - r18_lane_share.rst

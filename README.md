@@ -9,53 +9,40 @@ apply the range, version and split rules, and send each visible record on a
 256-bit AXI4-Stream. It is built in ASAP7 at 900 MHz with ten
 fakeram_256x128 macros and is signed off as one flat block.
 
-![Routed block of run r17, signal metal M2 to M7 from the GDS, macros outlined](runs/r17_routed.png)
+![Routed block of run r18, signal metal M2 to M7 from the GDS, macros outlined](runs/r18_routed.png)
 
-The routed block of run r17: signal wires on M2 to M7 drawn from the final
+The routed block of run r18: signal wires on M2 to M7 drawn from the final
 GDS of the frozen design, and the ten RAM macros outlined
 (scripts/routed_picture.py). The kit-update ECO changed only cells'
-threshold flavours in place; the picture drawn the same way from its GDS
-differs from this one in 2 of its 1,120,000 pixels, which were not traced.
+threshold flavours in place and no wire.
 
 **Status: not signed off for hand-off.** The present RTL (commit 7c5cdc2,
 design review, Changes after RTL freeze, F3) shares the read port between
-lanes: a lane that catches up on its ring no longer holds the other lanes'
-beats (bench run lane_share, runs/r18_lane_share.rst). Its layout, run r18,
-started from an empty build folder at commit 7c5cdc2 (the next commit,
-9bd6fbf, changes only the own target check and documents) with the frozen
-outline, pins and macro placement, and has reached the hold stage: no
-global-route overflow (26.47% of tracks), detailed route with no marker
-after six passes, and on the extracted routed wires setup -18.6 ps at SS
-and hold -9.3 ps at FF before the swap stage, +25.9 ps and -1.6 ps
-(scan_in[10] to u_descent.header[47]) after it moved 124 cells' flavour.
-The hold stage was running when this work was landed, and the stages after
-it have not run. There is no sign-off of r18 yet, so the layout figures
-below are still those of run r17, which holds the RTL before that repair.
-
-The RTL of commits 672ee4f and 56345b2 (a lane's decode
-rate, STATUS.BUSY and the decode-rate assertion, design review, Changes
-after RTL freeze, F1 and F2) is laid out in run r17 with the frozen outline, band
-widths, macros and pins: from an empty build folder through detailed route
-with the flow of commit dacb1bf, then the swap, hold and final stages, the
-kit-update ECO and its views with the flow of commit 68f9bf3 on the same
-build folder (runs/r17_lane_rate.rst). On that run, `make signoff-frozen
+lanes, so a lane that catches up on its ring no longer holds the other
+lanes' beats (bench run lane_share). Run r18 laid it out from an empty
+build folder with the flow of 7c5cdc2 and the frozen outline, pins and macro
+placement, through the final stage, and then ran the kit-update ECO on it
+with the flow of 5b33799, which adds a step for registers that drive a pin
+over the slew limit (runs/r18_lane_share.rst). `make signoff-frozen
 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` ended `SIGNOFF PASS rse: 28
-passed` and `make eco-signoff SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` ended
+passed` and `make eco-signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` ended
 `SIGNOFF PASS rse_eco: 30 passed`, in both modes at SS, TT and FF, and runs/signoff.csv holds
 the figures that they recorded. The project's own checks pass on both
-databases except the clock report, which holds core_clk's skew to the
-plan's 30 ps: 44.4 ps at SS and 38.8 ps at FF on the frozen design,
-45.2 ps at SS and 40.0 ps at FF under the kit update's raised capacitance. That item stays open
-(signoff/pending), so `make signoff` ends with a failure and there is no
-release. The other open items are listed below.
+databases except the clock report. It holds core_clk's skew to the plan's
+30 ps, and finds 41.7 ps at SS and 31.8 ps at FF on the frozen design
+(41.5 ps at SS and 33.2 ps at FF on the ECO's), with the port registers at 30.3 ps at SS. It
+also holds the RAMs' clock lead to the plan's 45 ps at FF, and the node
+cache's two pointer RAMs lead their registers by only 35.3 and 36.5 ps
+(34.7 and 35.9 ps on the ECO's), while hold at their inputs is met. Those items
+stay open (signoff/pending), so `make signoff` ends with a failure and
+there is no release. The other open items are listed below.
 
-The outline, pins and macro placement are fixed. Run r17 did not run from
-one commit: its stages up to detailed route come from dacb1bf's flow, which
-differs from the present flow only in the swap stage's rule for hold
-buffers (none exist before the hold stage), the hold stage and the final
-stage's input; the swap stage's content sum in the build folder was
-rewritten by hand after that rule changed, rather than run the stage again
-(runs/r17_lane_rate.rst).
+The outline, pins and macro placement are fixed. The session that ran r18's
+swap stage ended during its hold stage, and the next `make final eco` on the
+same build folder started again from the hold stage, since every stage is
+reused by the content of its inputs. The ECO's swap stage ran a second time
+after 5b33799 (its first result left eight pins over the slew limit, and
+that ECO's sign-off failed on them).
 
 The flow closes timing before routing with SLVT open to the repairs and a
 30 ps setup margin, and mends what the extraction finds after routing
@@ -66,38 +53,40 @@ replaces a buffer on a path still short of hold by its slower twin of the
 same footprint (BUFx2 by HB2xp67) where the routed vias fit the twin's
 pins. The kit-update ECO starts from the frozen final database: it replaces
 banned cells (the design has none), then repairs setup, slew and hold under
-the raised capacitance by flavour, with no wire changed.
+the raised capacitance by flavour, with no wire changed. Registers keep
+their flavour in the swap stages, except that the ECO moves a register that
+still drives a pin over the slew limit to its SLVT twin (flow/eco_slew.tcl).
 
 ## Targets and results
 
 Frozen: the final database of the frozen design, kit rules. ECO: the
 kit-update ECO, extracted with the raised capacitance (+10% on M1 to M3,
-+6% on M4 to M7) at every corner. Layout figures are from run r17 (flow
-68f9bf3 after detailed route, RTL 56345b2, before the repair of 7c5cdc2),
-RTL figures from the commit named.
++6% on M4 to M7) at every corner. Layout figures are from run r18 (RTL and
+flow of 7c5cdc2, the ECO's swap stage from 5b33799), RTL figures from the
+commit named.
 
 | Target (the specification's) | Frozen | ECO | Source |
 |---|---|---|---|
-| core_clk 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | +27.7 ps at SS, +142.0 ps at TT, +191.2 ps at FF (func); +5.82 ns in shift | +20.1 ps at SS, +136.9 ps at TT, +188.1 ps at FF (func); +5.82 ns in shift | sign-off, r17 |
-| hold at SS and FF | +4.0 ps at SS, +4.8 ps at TT, +4.1 ps at FF, both modes | +6.0 ps at SS, +5.9 ps at TT, +4.9 ps at FF, both modes | sign-off, r17 |
-| clock skew within 30 ps at SS and FF, port registers included | 44.4 ps at SS, 38.8 ps at FF (missed, signoff/pending); port registers 28.0 and 26.8 ps | 45.2 ps at SS, 40.0 ps at FF (missed); port registers 28.2 and 27.6 ps | scripts/clock_report.tcl, r17; sign-off's own port skew check passes (16.7 ps at SS against 55.6) |
-| SRAM clock lead at least 45 ps at FF | 46.1 to 59.0 ps on all ten RAMs | 45.5 to 60.0 ps | scripts/clock_report.tcl, r17 |
-| no global-route overflow; routed with no open or short | overflow 0, 26.06% of tracks; the router left no marker; routing and DRC checks clean | no wire changed; routing and DRC checks clean | r17 global and detailed route; sign-off, r17 |
-| one 4 KiB leaf per 128 cycles (bound 132) | 128 at read latency 100 and 250; 128.0 and 128.0 beside a lane held by a record port ready 30% of the time (128.0 and 128.1 at LANES = 3) | r17 holds RTL 56345b2: 142.4 and 142.7 beside the held lane (185.0 and 185.3 at LANES = 3) | bench workload, latency250 and lane_share, commit 7c5cdc2; `make three-lanes` |
-| one record per cycle (bound 95 per 100) | 100, and 100 after record-port stalls; 96 and 95 at LANES = 3 | r17 holds RTL 56345b2: 100 and 100 at both counts | bench workload and stalls, commit 7c5cdc2; `make three-lanes` |
-| at most 7 cycles per cached inner level | 4 (bench); 3 or 4 on 992 levels, worst 4 | r17 holds RTL 56345b2 | bench workload; scripts/targets.sh |
-| eight separator compares and child select in one cycle | child register loaded at the first edge after the row leaves the macros on 1,092 selects, 0 wrong | r17 holds RTL 56345b2 | scripts/targets.sh |
-| one 16-byte buffer word per cycle per lane (at least 128 in 132 cycles) | one lane alone decoded 3,072 words in 3,072 cycles on a record-bound scan and 12,288 in 12,288 on a fill-bound one; a lane alone over 24 full leaves of records sends 65.6 records per 100 cycles at read latency 60 and 200 (one word a cycle, bound 63.6) | r17 holds RTL 56345b2 | scripts/targets.sh and bench lane_rate, commit 9bd6fbf |
-| no unknown control output after reset | 0 unknowns in 20,552 checks (Icarus, four-state) | r17 holds RTL 56345b2 | scripts/four_state.sh |
-| scan shift through every chain | 16 chains (15 of 1,394 or 1,395 flops, one of 85) pass on the final netlist, 1,555 shifts | 16 chains pass on the ECO's netlist, 1,555 shifts | scripts/scan_shift.sh, r17 |
-| command and record ports 450 ps, AXI4 600 ps, registers 4.0 ns | in the constraints; sign-off's sdc, constrained and port timing pass (output setup +268.4 ps at SS) | pass (output setup +260.6 ps at SS) | constraints/, sign-off r17 |
-| SLVT at most 25% of cells | 333 of 140,372 logic cells (0.24%) | 430 of 140,372 (0.31%) | scripts/slvt_share.tcl, r17 |
-| 4:1 outline at 52% starting utilization | core 485.622 x 121.230 um, die 489.942 x 125.550 um, frozen; 52.22% after global placement; utilization 56.76% | outline, pins and tree unchanged (sign-off's frozen check); 56.76% | scripts/check_floorplan.tcl in make ci; scripts/utilization.tcl, r17 |
-| coverage of lines and branches at least 90% | 99.0% and 98.8% | r17 holds RTL 56345b2 | signoff coverage in make ci, commit 4810c0c; sign-off, r17 |
-| mutants | 27 of 30 and 19 of 20 caught; the own target check fails on each of the four survivors | r17 holds RTL 56345b2 | signoff mutants, commit 7c5cdc2; scripts/targets.sh |
-| static IR drop within 3% per rail | 1.39% VDD, 1.33% VSS (9.7 mV) at 104.3 mW | 1.39% VDD, 1.33% VSS (9.7 mV) at 104.9 mW | sign-off, r17 |
-| power on the workload | 104.3 mW at TT | 104.9 mW at TT | sign-off, r17 |
-| kit update: no banned cell, equal logic, macros unmoved, every change reported | n/a | no banned instance in the design before or after (none to replace); 98 cells resized in place (94 setup, 4 slew), none added, removed or moved, no net rerouted; macros unmoved; report complete, and the check fails on a copy of the report without one row; on a copy with 16 planted banned cells all were replaced and routed, report complete (run r16) | scripts/eco_check.py and sign-off's frozen check, r17; `make eco-planted`, r16 |
+| core_clk 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | +25.9 ps at SS, +145.3 ps at TT, +193.3 ps at FF (func); +5.82 ns in shift | +20.6 ps at SS, +142.5 ps at TT, +189.9 ps at FF (func); +5.81 ns in shift | sign-off, r18 |
+| hold at SS and FF | +5.1 ps at SS, +7.0 ps at TT, +3.1 ps at FF, both modes | +6.6 ps at SS, +8.6 ps at TT, +3.2 ps at FF, both modes | sign-off, r18 |
+| clock skew within 30 ps at SS and FF, port registers included | 41.7 ps at SS, 31.8 ps at FF, port registers 30.3 and 27.3 ps (missed, signoff/pending) | 41.5 ps at SS, 33.2 ps at FF (missed); port registers 28.5 and 27.7 ps | scripts/clock_report.tcl, r18; sign-off's own port skew check passes (21.2 ps at SS against 55.6) |
+| SRAM clock lead at least 45 ps at FF | 35.3 and 36.5 ps on the node cache's pointer RAMs (missed, signoff/pending), 46.1 to 59.3 ps on the other eight | 34.7 and 35.9 ps on the pointer RAMs (missed), 45.8 to 60.3 ps on the others | scripts/clock_report.tcl, r18 |
+| no global-route overflow; routed with no open or short | overflow 0, 26.47% of tracks; the router left no marker; routing and DRC checks clean | no wire changed; routing and DRC checks clean | r18 global and detailed route; sign-off, r18 |
+| one 4 KiB leaf per 128 cycles (bound 132) | 128 at read latency 100 and 250; 128.0 and 128.0 beside a lane held by a record port ready 30% of the time (128.0 and 128.1 at LANES = 3) | same RTL | bench workload, latency250 and lane_share, commit 7c5cdc2 and sign-off r18; `make three-lanes` |
+| one record per cycle (bound 95 per 100) | 100, and 100 after record-port stalls; 96 and 95 at LANES = 3 | same RTL | bench workload and stalls, commit 7c5cdc2 and sign-off r18; `make three-lanes` |
+| at most 7 cycles per cached inner level | 4 (bench); 3 or 4 on 992 levels, worst 4 | same RTL | bench workload; scripts/targets.sh, 2153be7 |
+| eight separator compares and child select in one cycle | child register loaded at the first edge after the row leaves the macros on 1,092 selects, 0 wrong | same RTL | scripts/targets.sh, 2153be7 |
+| one 16-byte buffer word per cycle per lane (at least 128 in 132 cycles) | one lane alone decoded 3,072 words in 3,072 cycles on a record-bound scan and 12,288 in 12,288 on a fill-bound one; a lane alone over 24 full leaves of records sends 65.6 records per 100 cycles at read latency 60 and 200 (one word a cycle, bound 63.6) | same RTL | scripts/targets.sh, 2153be7, and bench lane_rate, sign-off r18 |
+| no unknown control output after reset | 0 unknowns in 20,552 checks (Icarus, four-state) | same RTL | scripts/four_state.sh, r18 |
+| scan shift through every chain | 16 chains (15 of 1,433 or 1,434 flops, one of 85) pass on the final netlist, 1,594 shifts | 16 chains pass on the ECO's netlist, 1,594 shifts | scripts/scan_shift.sh, r18 |
+| command and record ports 450 ps, AXI4 600 ps, registers 4.0 ns | in the constraints; sign-off's sdc, constrained and port timing pass (output setup +304.6 ps at SS) | pass (output setup +301.4 ps at SS) | constraints/, sign-off r18 |
+| SLVT at most 25% of cells | 583 of 139,707 logic cells (0.42%) | 873 of 139,707 (0.62%) | scripts/slvt_share.tcl, r18 |
+| 4:1 outline at 52% starting utilization | core 485.622 x 121.230 um, die 489.942 x 125.550 um, frozen; 52.54% after global placement; utilization 57.08% | outline, pins and tree unchanged (sign-off's frozen check); 57.08% | scripts/check_floorplan.tcl in make ci; scripts/utilization.tcl, CI of 5b33799 and r18 |
+| coverage of lines and branches at least 90% | 99.1% and 98.9% | same RTL | signoff coverage in make ci; sign-off, r18 |
+| mutants | 27 of 30 and 19 of 20 caught; the own target check fails on each of the four survivors | same RTL | signoff mutants, sign-off r18; scripts/targets.sh |
+| static IR drop within 3% per rail | 1.39% VDD, 1.33% VSS (9.7 mV) at 104.7 mW | 1.39% VDD, 1.33% VSS (9.7 mV) at 105.3 mW | sign-off, r18 |
+| power on the workload | 104.7 mW at TT | 105.3 mW at TT | sign-off, r18 |
+| kit update: no banned cell, equal logic, macros unmoved, every change reported | n/a | no banned instance in the design before or after (none to replace); 291 cells resized in place (288 setup, 3 slew, one of them the register u_fill.second_beat), none added, removed or moved, no net rerouted; macros unmoved; report complete, and the check fails on a copy of the report without one row; on a copy with 16 planted banned cells all were replaced and routed, report complete (run r16) | scripts/eco_check.py and sign-off's frozen check, r18; `make eco-planted`, r16 |
 
 ## What is closed and what is open
 
@@ -108,47 +97,50 @@ repairs of commits 672ee4f and 7c5cdc2, the testbench with twelve runs
 signoff/rse.toml --only lock,design,bench,coverage,mutants` (PASS in make
 ci). Four lanes were chosen when three still missed the record-bound phase
 (83 to 84 records per 100 cycles, run r01); since the repair the bench's
-throughput runs pass at three lanes too (`make three-lanes`, run r17), and
-the block stays at four lanes with its fixed outline and ten macros. The
-flow builds the frozen design to a routed GDS and the kit-update ECO from
-it, and on run r17 the whole sign-off of the frozen design ends SIGNOFF
-PASS, and so does the kit-update ECO's (`SIGNOFF PASS rse_eco: 30 passed`): setup and hold in both modes at SS, TT and FF, slew and
-capacitance, port timing and skew, routing, DRC, LVS, grid, IR drop, power,
-clocks, crossings, equivalence, the RTL match and gate-level simulation on both netlists, and for the ECO the frozen outline, pins, ports and tree and the committed views.
-The project's own checks pass on both (scan shift through all 16 chains,
-four-state run, unmeasured targets, utilization, SLVT share, and for the
-ECO scripts/eco_check.py), except the clock report. The ECO's hand-off
-views are built and checked (`make eco-views`, VIEWS PASS), its LEF
-abstract and Liberty models are committed under views/ (run r17), and
-doc/integration.rst describes the post-ECO block of run r17.
+throughput runs pass at three lanes too (`make three-lanes`, part of make
+ci), and the block stays at four lanes with its fixed outline and ten
+macros. The flow builds the frozen design from an empty build folder to a
+routed GDS and the kit-update ECO from it, and on run r18 the whole
+sign-off of the frozen design ends SIGNOFF PASS, and so does the
+kit-update ECO's (`SIGNOFF PASS rse_eco: 30 passed`): setup and hold in both modes at SS, TT
+and FF, slew and capacitance, port timing and skew, routing, DRC, LVS,
+grid, IR drop, power, clocks, crossings, equivalence, the RTL match and
+gate-level simulation on both netlists, and for the ECO the frozen outline,
+pins, ports and tree and the committed views. The project's own checks
+pass on both (scan shift through all 16 chains, four-state run, unmeasured
+targets, utilization, SLVT share, and for the ECO scripts/eco_check.py),
+except the clock report. The ECO's hand-off views are built and checked
+(`make eco-views`, VIEWS PASS), its LEF abstract and Liberty models are
+committed under views/ (run r18), and doc/integration.rst describes the
+post-ECO block of run r18.
 
-Open (signoff/pending holds the clock skew row); the block is not signed
-off for hand-off and release 1.0 is not made:
+Open (signoff/pending holds the clock skew and RAM lead rows); the block is
+not signed off for hand-off and release 1.0 is not made:
 
-* The present RTL (7c5cdc2) is not yet laid out to the end: run r18
-  reached the hold stage (status above; runs/r18_lane_share.rst), with
-  three scan-in endpoints still short of hold by 1.2 to 1.6 ps at FF after
-  the swap stage. The hold and final stages, the whole sign-off, the project's own
-  checks on the layout, the kit-update ECO and its views remain to be run
-  on it, and the table above, the views under views/ and
-  doc/integration.rst still describe run r17, whose RTL lets a lane that
-  catches up hold the read port.
 * At LANES = 3 the record-bound figures are 96 and, after record-port
   stalls, 95 against the bound of 95 (the block is built at four lanes,
   where both are 100). Writing the staging first while the port is shared
   costs each lane whose words pass through its ring a write and a read per
   word, and with three record-bound scans every ring is full.
 * Bench run lane_share measures the whole read bus only, so a fill unit
-  that starved the held lane would pass it, and the limit of one burst in
-  16 cycles for a lane 64 words behind is not checked by itself. At three
-  lanes the fourth scan waits for a lane until the window has closed. The
-  record port's ready draws were checked at 10% to 100% only on scratch
-  copies of the bench (128.0 to 128.9).
-
-* Clock skew on extracted parasitics is 44.4 ps at SS and 38.8 ps at FF on
-  the frozen design of run r17 and 45.2 ps at SS and 40.0 ps at FF on the ECO's, against the
-  plan's 30 ps; the port registers' spread (28.0 and 26.8 ps frozen,
-  28.2 and 27.6 ps ECO) is within it. Run r15's layout of the previous RTL had
+  that starved the held lane would pass it. The limit of one burst in 16
+  cycles for a lane 64 words behind is held by the own target check (least
+  spacing 16 cycles over 3,284 bursts to lanes behind, commit 2153be7), but
+  that monitor relies on axi_arready staying high there. At three lanes the
+  fourth scan waits for a lane until the window has closed. The record
+  port's ready draws were checked at 10% to 100% only on scratch copies of
+  the bench (128.0 to 128.9).
+* On a scratch copy of the fill unit whose lanes behind got a burst every 4
+  cycles, the own target check's port_shared monitor failed as well as the
+  new spacing monitor. A trace suggests that the monitor and the fill unit
+  count a burst as closed one cycle apart when one lane's burst closes as
+  another's opens, which can drop port_shared for a cycle. This is read from
+  a trace and not proven; it does not show on the RTL's own runs.
+* Clock skew on extracted parasitics is 41.7 ps at SS and 31.8 ps at FF on
+  the frozen design of run r18 and 41.5 ps at SS and 33.2 ps at FF on the ECO's, against the
+  plan's 30 ps, and the port registers spread by 30.3 ps at SS (27.3 ps at
+  FF; 28.5 and 27.7 ps on the ECO's). Run r17's layout of the previous RTL had
+  44.4 and 38.8 ps with its port registers within the budget, and r15's
   61.6 and 55.0 ps. Four attempts on r13 to r16 missed the budget, so it
   stays in signoff/pending. The tree stage balances on placement
   parasitics, which differ from the extraction by up to 50 ps from one
@@ -167,28 +159,33 @@ off for hand-off and release 1.0 is not made:
   own error. Not tried: clock gates placed beside the buffers that feed
   them, so that the long wires lie inside each gate's own tree. `make
   clock-report` fails on both databases, and `make signoff` with it.
-  Sign-off's port skew check passes.
-* Hold margin: the frozen design meets hold by +4.0 ps at SS at sign-off,
-  and two endpoints stay under the flow's 6 ps hold margin
-  (u_descent.prefix[10]/SI +4.1 and u_dispatch.port_data[157]/D +4.5 ps on
-  the flow's timing). Hold at the frozen design's final stage needed the
-  hold stage's two slower twins on scan_in[13] and scan_in[0]; the
-  scan_in[13] twin then broke the slew limit under the kit update's raised
-  capacitance (329.9 ps against 320) and the ECO's swap stage moved it to
-  LVT. A hold repair by new buffers and a route with held nets (commit
-  05bc673) left corner-spacing faults that sign-off's routing and DRC
-  checks found (run r17), as run r10's repair rounds did: a post-route
-  change of wires needs the whole block routed again, about as long as a
-  detailed route, which the flow does not do.
-* The setup margin at SS is +27.7 ps on the frozen design (+40 ps was
-  aimed at for the kit update), and +20.1 ps on the ECO's.
-* Run r17 was not built from one commit (see the status above), and the
-  present flow has not been run from an empty build folder: its stages up
-  to detailed route equal dacb1bf's, and the swap stage's sum was rewritten
-  by hand.
+  Sign-off's port skew check passes (21.2 ps at SS against 55.6).
+* The node cache's two pointer RAMs lead their registers by 35.3 ps (u_ptr1)
+  and 36.5 ps (u_ptr0) at FF on the frozen design of r18 (34.7 and 35.9 ps on the
+  ECO's), under the plan's 45 ps; the other eight RAMs lead by 46.1 to
+  59.3 ps. The tree stage moved all six node-cache RAMs up to
+  descent_clk's branch clknet_2_1_0 and padded them to its target of 55 ps
+  at FF on placement parasitics, and on the extracted wires the pointer
+  RAMs' registers arrive earlier than it estimated. Hold at every RAM input
+  is met at sign-off, since the plan allows hold buffers where the lead
+  falls short, but the lead itself is missed (signoff/pending, ram_lead).
+  r17's layout had 46.1 ps at least.
+* Hold margin: the frozen design meets hold by +3.1 ps at FF at sign-off
+  (cmd_data[191] to u_dispatch.port_data[191]), and six endpoints stay
+  under the flow's 6 ps hold margin after the hold stage (from +3.1 to
+  +5.2 ps on the flow's timing). The hold stage could not give
+  port_buffer_cmd_data_191 and five other buffers their slower twins, since
+  a via on the output pin would come too close to the twin's obstruction. A
+  hold repair by new buffers and a route with held nets (commit 05bc673)
+  left corner-spacing faults that sign-off's routing and DRC checks found
+  (run r17), as run r10's repair rounds did: a post-route change of wires
+  needs the whole block routed again, about as long as a detailed route,
+  which the flow does not do.
+* The setup margin at SS is +25.9 ps on the frozen design (+40 ps was
+  aimed at for the kit update), and +20.6 ps on the ECO's.
 * Sign-off's DRC deck judges 128 of the die's 637 windows (its note). A
-  second draw on the frozen design (`signoff run signoff/rse.toml --only
-  drc --seed 2`) passed too; the other windows were not judged. Sign-off's
+  second draw on the frozen design of r18 (`signoff run signoff/rse.toml
+  --only drc --seed 2`) passed too (793 s); the other windows were not judged. Sign-off's
   routing check, which found run r17's corner-spacing faults on the first
   hold stage, covers the whole die and passes.
 * The replacement of banned cells has not run on the design itself, which
@@ -204,20 +201,31 @@ off for hand-off and release 1.0 is not made:
   kit's Liberty functions by scripts/check_eco_split.py (`make ci`).
 * The detailed router needs about 48 GB at this size, whatever the thread
   count, the fill or the number of nets it routes (run r08): 2 hours
-  5 minutes at 14 threads in r15, peak resident set 46.7 GiB, and 2 h 55 min
-  in r17 with up to 8 GB of it in the swap file. This 48 GiB machine needs a swap
+  5 minutes at 14 threads in r15, peak resident set 46.7 GiB, 2 h 55 min
+  in r17 with up to 8 GB of it in the swap file, and 3 h 8 min in r18 at
+  12 threads (peak 47.8 GB, up to 12 GB in the swap file). This 48 GiB machine needs a swap
   file for it, which is made by hand (`fallocate -l 24G /var/swapfile &&
   chmod 600 /var/swapfile && mkswap /var/swapfile && swapon
   /var/swapfile`), and every stage that runs the router first checks for
   50 GiB of free memory and swap (scripts/check_memory.sh) and stops with a
   plain message otherwise. What drives the router's memory was not found.
   The swap stages peak at 19.7 GiB (33.9 GiB with the clock balance).
+* The ECO's register step (flow/eco_slew.tcl) moved u_fill.second_beat to
+  SLVT, whose net of eight pins reached 326.4 ps against 320 under the
+  raised capacitance. A register's flavour changes its clock pin's load a
+  little, which the swap stages otherwise avoid so that the tree's
+  arrivals stay as balanced. The step keeps a register off SLVT when it
+  feeds a RAM input directly or through up to four buffers and inverters;
+  a deeper path to a RAM would not be seen. The step was seen to work on
+  r18 (eight pins to none), not to refuse a register. The ECO's worst slew
+  at sign-off is 319.5 ps at u_fill.cell_3233/B1 against 320, so the kit
+  update leaves almost no slew margin.
 * The timing models leave out the SDC's derates (write_timing_model does
   not apply them); doc/integration.rst asks the chip to apply its own.
 * repair_design leaves buffers in series on scan_en (64 on its 20,991
   loads in run r15; not counted on r17) and three SLVT wire buffers on
   core_clk's root ahead of the tree. Shift timing passes (+5.82 ns on
-  r17), but neither net is built as a tree.
+  r18), but neither net is built as a tree.
 * Post-route repair with held nets (`make repair` and its rounds, runs r08
   and r10, and the first hold stage of r17) is not part of the flow: round
   3 of r10 met timing on the flow's extraction, but the router found 339
@@ -226,7 +234,8 @@ off for hand-off and release 1.0 is not made:
 * The flow's global-route estimate is optimistic against the extraction
   (run r09; in r12 hold fell from +10.0 to -7.0 ps and setup from +30.6 to
   +11.3 ps between the two, in r17 hold from +8.7 to -20.6 ps while setup
-  went from +9.2 to +12.2 ps). Pessimistic layer values were found but not
+  went from +9.2 to +12.2 ps, in r18 setup from +30.1 to -18.6 ps and hold
+  from +5.7 to -9.3 ps). Pessimistic layer values were found but not
   put into the flow.
 * The block is about 2.6 times the plan's size per lane. The three-lane
   configuration passes the bench's throughput runs (run r17) but has not
@@ -235,7 +244,9 @@ off for hand-off and release 1.0 is not made:
   record queue that is not emptied and a word not yet arrived, the cycle in
   which the lane leaves a page or ends its scan, and the cycles after a
   page's last word while the lane waits for that decision. Neither decodes a
-  word of the page, and in both the lane is not stalled, but they go beyond
+  word of the page, and in both the lane is not stalled. Since commit
+  7c5cdc2 it also excuses a cycle in which the staging's write takes the
+  macro port from a ring read while the port is shared. These go beyond
   the three causes that the assertion was to excuse (a full queue, a held
   record port, a word not arrived). The sign-off bench builds the RTL without
   its assertions, so only the own target check (and a bench build with
@@ -288,12 +299,12 @@ Everything runs from the repository root.
 | `make checks` | floorplan, scan, utilization and SLVT checks on the placed database |
 | `make own-checks` | scan shift through every chain of the final netlist (`make scan-shift NETLIST=... SCAN_OUT=...` for another), four-state run, target checks |
 | `make views`, `make check-views` | the hand-off views of the final database (LEF abstract, Liberty at SS, TT and FF, SPEF, SDC of each mode) into build/rse/views/, and their own check |
-| `make eco`, `make eco-views`, `make eco-check`, `make eco-signoff` | the kit-update ECO on the final database (banned cells replaced and routed if any, then setup, slew and hold repaired under the raised wire capacitance by flavour, build/rse/eco_swap/eco_report.csv), its views into build/rse/views_eco/ with their check (`make eco-views-commit` copies the LEF and Liberty to views/), the ECO's check (no banned cell, macros in place, every changed instance in the report; then the same check must fail on a copy of the report without its first row), and all its own checks with its sign-off run |
+| `make eco`, `make eco-views`, `make eco-check`, `make eco-signoff` | the kit-update ECO on the final database (banned cells replaced and routed if any, then setup, slew and hold repaired under the raised wire capacitance by flavour, and registers still driving a pin over the slew limit moved to SLVT unless they feed a RAM, build/rse/eco_swap/eco_report.csv), its views into build/rse/views_eco/ with their check (`make eco-views-commit` copies the LEF and Liberty to views/), the ECO's check (no banned cell, macros in place, every changed instance in the report; then the same check must fail on a copy of the report without its first row), and all its own checks with its sign-off run |
 | `make eco-planted` | the kit-update ECO's edit stage on a copy of the final database with 16 banned cells planted (scripts/plant_banned.tcl), then the ECO's check against that copy, in build/rse/eco_planted/ (run r16; needs the router's memory) |
 | `make three-lanes` | the bench's throughput runs (workload, latency250, stalls, lane_rate, lane_share) on a copy of the RTL whose LANES default is 3 (scripts/bench_three_lanes.sh) |
 | `make clock-report CLOCK_STAGE=cts` | clock insertion, skew and RAM lead at SS and FF, held to 30 ps and 45 ps |
 | `python3 model/gen_cases.py` | rebuild tests/cases from the reference model |
-| `signoff run signoff/rse.toml`, `signoff run signoff/rse_eco.toml --out build/signoff/rse_eco` | the full sign-off of the frozen design and of the kit-update ECO (run r17: SIGNOFF PASS rse, 28 checks; SIGNOFF PASS rse_eco, 30 checks) |
+| `signoff run signoff/rse.toml`, `signoff run signoff/rse_eco.toml --out build/signoff/rse_eco` | the full sign-off of the frozen design and of the kit-update ECO (run r18: SIGNOFF PASS rse, 28 checks; SIGNOFF PASS rse_eco, 30 checks) |
 
 A stage reruns when the content of its inputs changes. build/ may be a link to
 a folder elsewhere; nothing under it is committed.
