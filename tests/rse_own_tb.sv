@@ -585,17 +585,24 @@ module rse_own_tb;
   // ------------------------------------------------------------------
 
   // Each lane's open leaf bursts are counted from its own handshakes. A burst
-  // opens when it is granted and closes with the second of its two beats,
-  // dropped beats included. A node read stays open from its request to its
-  // last beat. A lane's port_shared must be high exactly while the descent has
-  // a node read requested or open or another lane has bursts open. It is
-  // checked once that condition has held for SHARE_STEADY samples, because
-  // the fill unit registers the flag up to two cycles late.
-  localparam int SHARE_STEADY = 3;
+  // opens at the edge that completes its grant and closes at the edge that
+  // sends the second of its two beats, dropped beats included. A node read
+  // stays open from its request to its last beat. A lane's port_shared must
+  // be high exactly while the descent has a node read requested or open or
+  // another lane has bursts open. It is checked once that condition has held
+  // for SHARE_STEADY samples, because the fill unit registers the flag.
+  //
+  // A grant is counted one sample after its handshake, at the edge where it
+  // takes effect, as beat_valid already is. Where one lane's last burst closes
+  // in the cycle that grants another lane, no burst is open in that cycle and
+  // the flag correctly drops for one cycle.
+  localparam int SHARE_STEADY = 2;
 
   int     bursts_open [LANES];
   bit     beat_second [LANES];
+  bit     burst_granted [LANES];
   int     node_reads_open = 0;
+  bit     node_granted = 1'b0;
   bit     share_expected [LANES];
   int     share_steady [LANES];
   longint share_checks [2];
@@ -606,6 +613,7 @@ module rse_own_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       bursts_open[lane]    = 0;
       beat_second[lane]    = 1'b0;
+      burst_granted[lane]  = 1'b0;
       share_expected[lane] = 1'b0;
       share_steady[lane]   = 0;
     end
@@ -617,15 +625,18 @@ module rse_own_tb;
     int others_open;
     if (!checking || dut.core_rst_n_sync !== 1'b1) begin
       node_reads_open = 0;
+      node_granted    = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        bursts_open[lane]  = 0;
-        beat_second[lane]  = 1'b0;
-        share_steady[lane] = 0;
+        bursts_open[lane]   = 0;
+        beat_second[lane]   = 1'b0;
+        burst_granted[lane] = 1'b0;
+        share_steady[lane]  = 0;
       end
     end else begin
       // Reads opened and closed
-      if (dut.node_ar_valid === 1'b1 && dut.node_ar_ready === 1'b1)
+      if (node_granted)
         node_reads_open++;
+      node_granted = dut.node_ar_valid === 1'b1 && dut.node_ar_ready === 1'b1;
       if (dut.node_r_valid === 1'b1 && dut.node_r_last === 1'b1)
         node_reads_open--;
       if (node_reads_open < 0) begin
@@ -636,8 +647,9 @@ module rse_own_tb;
         node_reads_open = 0;
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        if (dut.fill_valid[lane] === 1'b1 && dut.fill_ready[lane] === 1'b1)
+        if (burst_granted[lane])
           bursts_open[lane]++;
+        burst_granted[lane] = dut.fill_valid[lane] === 1'b1 && dut.fill_ready[lane] === 1'b1;
         if (dut.beat_valid[lane] === 1'b1) begin
           if (beat_second[lane])
             bursts_open[lane]--;
