@@ -130,12 +130,18 @@ not signed off for hand-off and release 1.0 is not made:
   fourth scan waits for a lane until the window has closed. The record
   port's ready draws were checked at 10% to 100% only on scratch copies of
   the bench (128.0 to 128.9).
-* On a scratch copy of the fill unit whose lanes behind got a burst every 4
-  cycles, the own target check's port_shared monitor failed as well as the
-  new spacing monitor. A trace suggests that the monitor and the fill unit
-  count a burst as closed one cycle apart when one lane's burst closes as
-  another's opens, which can drop port_shared for a cycle. This is read from
-  a trace and not proven; it does not show on the RTL's own runs.
+* The own target check's port_shared monitor counted a burst as open one
+  cycle before the fill unit does, so where one lane's last burst closes in
+  the cycle that grants another lane, it took the fill unit's correct
+  one-cycle drop of port_shared for a fault (seen on a scratch copy of the
+  fill unit whose lanes behind got a burst every 4 cycles, and on the RTL at
+  read latencies 80 and 90 in a scratch copy of the check). Commit e001cc5
+  counts a grant at the edge where it takes effect and allows the flag one
+  register of delay instead of two. It passes on the RTL (0 wrong at
+  latencies 60 to 250 in the scratch copy) and fails on five port_shared
+  mutants, among them the flag one register late (959 wrong). The
+  committed check runs at read latency 100 only, where that coincidence
+  does not occur.
 * Clock skew on extracted parasitics is 41.7 ps at SS and 31.8 ps at FF on
   the frozen design of run r18 and 41.5 ps at SS and 33.2 ps at FF on the ECO's, against the
   plan's 30 ps, and the port registers spread by 30.3 ps at SS (27.3 ps at
