@@ -226,6 +226,11 @@ not signed off for hand-off and release 1.0 is not made:
   r18 (eight pins to none), not to refuse a register. The ECO's worst slew
   at sign-off is 319.5 ps at u_fill.cell_3233/B1 against 320, so the kit
   update leaves almost no slew margin.
+* flow/eco_slew.tcl repeats code of the swap stage (flow/vt_swap.tcl): the
+  ECO report's rewrite and summary, the slew report's parser and the walk
+  over a path's instances. The frozen design's swap script is left as it is,
+  and moving that code into a shared file would change the frozen swap
+  stage's inputs, so it stays repeated.
 * The timing models leave out the SDC's derates (write_timing_model does
   not apply them); doc/integration.rst asks the chip to apply its own.
 * repair_design leaves buffers in series on scan_en (64 on its 20,991
