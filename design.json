@@ -65,7 +65,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
       "+test=csr",
       "+test=random +seed=1 +seeds=2",
-      "+test=lane_rate,lane_share"
+      "+test=lane_rate,lane_share,lane_catchup,lane_three"
     ]
   },
   "spec": "doc/spec.rst",

@@ -629,6 +629,19 @@ of set read latency. Its workload run prints:
   bound by the fill port, at read latency 100 (``lane_share_cycles_latency250``
   at 250). The window runs from the beat that is a fifth of those seen up to
   the first status beat, to that beat (bound 132);
+* ``FIGURE lane_catchup_record_pct N`` and ``FIGURE lane_catchup_cycles N``
+  (run lane_catchup): a scan over 24 full leaves of 24-byte entries that all
+  match runs beside one over 64 leaves that matches nothing. Once 1,008
+  records of the first scan have left, rec_tready is held low for 100, 300
+  or 1,000 cycles. From the 256th record after that stop to the first scan's
+  last record, the run measures the scan's records per 100 cycles (bound
+  63.6, as in run lane_rate) and the cycles per 128 leaf beats at the read
+  port (bound 132). Each stop is run at read latencies 20, 60, 100, 150, 200
+  and 250, and the figures are the worst of the 18 combinations;
+* ``FIGURE lane_three_record_pct N`` (run lane_three): records per 100 cycles
+  while three scans over 31 full leaves each of matching 24-byte entries run
+  at once at read latency 100, from the record that is a fifth of all their
+  records to the one at three fifths (bound at least 95);
 * ``FIGURE level_cycles N``: the most cycles that any cached inner level took
   without contention, measured at the ports as the growth of the time from
   command acceptance to the first leaf burst request from one root level to

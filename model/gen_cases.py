@@ -929,20 +929,26 @@ def case_lanes():
     return case
 
 
+def full_leaves(head, count, begin, versions):
+    """Entry groups of full leaves, 168 entries of 24 bytes each. Every key is
+    4 bytes with no shared prefix, so each word of the entry area holds one
+    record."""
+    groups = []
+    for leaf in range(count):
+        groups.append([Entry(bytes([head, leaf + 1]) + (index + 1).to_bytes(2, "big"), begin, VERSION_ALL_ONES,
+                             versions.next_locator(), shared=0)
+                       for index in range(168)])
+        assert len(model.encode_entries(groups[-1])) == model.MAX_USED
+    return groups
+
+
 def case_lane_rate():
     case = Case("lane_rate", 110)
     rng = case.random
     versions = Versions(rng, 8)
 
-    # 24 full leaves of 168 entries of 24 bytes, each key 4 bytes with no
-    # shared prefix, so every word of the entry area holds one record
-    groups = []
-    for leaf in range(24):
-        groups.append([Entry(bytes([0x40, leaf + 1]) + (index + 1).to_bytes(2, "big"), 10, VERSION_ALL_ONES,
-                             versions.next_locator(), shared=0)
-                       for index in range(168)])
+    groups = full_leaves(0x40, 24, 10, versions)
     chain = make_chain(case, groups, rng, exact_high=True)
-    assert all(len(model.encode_entries(leaf.entries)) == model.MAX_USED for leaf in chain.leaves)
     put_chain(case, chain)
 
     # One level 1 root over the first 16 leaves; the last eight are reached
@@ -962,14 +968,9 @@ def case_lane_share():
     rng = case.random
     versions = Versions(rng, 8)
 
-    # 64 full leaves of 168 entries of 24 bytes under four level 1 nodes
-    groups = []
-    for leaf in range(64):
-        groups.append([Entry(bytes([0x50, leaf + 1]) + (index + 1).to_bytes(2, "big"), 10, VERSION_ALL_ONES,
-                             versions.next_locator(), shared=0)
-                       for index in range(168)])
+    # 64 full leaves under four level 1 nodes
+    groups = full_leaves(0x50, 64, 10, versions)
     chain = make_chain(case, groups, rng, exact_high=True)
-    assert all(len(model.encode_entries(leaf.entries)) == model.MAX_USED for leaf in chain.leaves)
     put_chain(case, chain)
     case.roots[0] = (build_levels(case, chain.parent_items(), 2, rng, (16, 16)), 2)
 
@@ -989,6 +990,53 @@ def case_lane_share():
     results = case.lines()[1]
     assert [len(result.records) for result in results] == [61 * 168, 0, 0, 0]
     assert [result.leaves for result in results] == [61, 42, 42, 42]
+    return case
+
+
+def case_lane_catchup():
+    case = Case("lane_catchup", 113)
+    rng = case.random
+    versions = Versions(rng, 8)
+    groups = full_leaves(0x58, 64, 10, versions)
+    chain = make_chain(case, groups, rng, exact_high=True)
+    put_chain(case, chain)
+    case.roots[0] = (build_levels(case, chain.parent_items(), 2, rng, (16, 16)), 2)
+
+    def first(leaf):
+        return key_value(groups[leaf][0].key)
+
+    def last(leaf):
+        return key_value(groups[leaf][-1].key)
+
+    # Scan 0 sees every entry of leaves 20 to 43, so its lane's decode rate
+    # bounds it. Scan 1 sees nothing in all 64 leaves and is still streaming
+    # when scan 0 ends. Scan 0's start key equals a separator, so it also
+    # reads the header of leaf 19.
+    case.scan(0, first(20), last(43), 20)
+    case.scan(0, first(0), last(63), 5)
+
+    results = case.lines()[1]
+    assert [len(result.records) for result in results] == [24 * 168, 0]
+    assert [result.leaves for result in results] == [25, 64]
+    return case
+
+
+def case_lane_three():
+    case = Case("lane_three", 114)
+    rng = case.random
+    versions = Versions(rng, 8)
+    groups = full_leaves(0x68, 48, 0, versions)
+    chain = make_chain(case, groups, rng, exact_high=True)
+    put_chain(case, chain)
+    case.roots[0] = (build_levels(case, chain.parent_items(), 2, rng, (16, 16)), 2)
+
+    # Three scans over 31 leaves each, every entry visible at snapshot 0
+    for start in (4, 8, 15):
+        case.scan(0, key_value(groups[start][0].key), key_value(groups[start + 30][-1].key), 0)
+
+    results = case.lines()[1]
+    assert [len(result.records) for result in results] == [31 * 168] * 3
+    assert [result.leaves for result in results] == [32] * 3
     return case
 
 
@@ -1053,6 +1101,8 @@ BUILDERS = {
     "lanes": case_lanes,
     "lane_rate": case_lane_rate,
     "lane_share": case_lane_share,
+    "lane_catchup": case_lane_catchup,
+    "lane_three": case_lane_three,
     "status_wait": case_status_wait,
     "random_1": lambda: case_random(1),
     "random_2": lambda: case_random(2),

@@ -5,7 +5,7 @@
 set -euo pipefail
 
 out=build/verif/three_lanes
-runs=(workload latency250 stalls lane_rate lane_share)
+runs=(workload latency250 stalls lane_rate lane_share lane_catchup lane_three)
 
 for tool in python3 verilator make; do
   command -v $tool > /dev/null || { echo "three lanes: $tool not found"; exit 1; }

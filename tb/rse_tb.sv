@@ -255,6 +255,15 @@ module rse_tb;
   longint share_valid_low = 0;
   longint share_end_cycle = 0;
   int share_end_tag = -1;
+  bit measure_catchup = 1'b0;
+  bit catchup_released = 1'b0;
+  int catchup_tag = -1;
+  int catchup_records = 0;
+  int catchup_end_tag = -1;
+  longint catchup_beats = 0;
+  longint catchup_ready_low = 0;
+  longint catchup_record_cycles [$];
+  longint catchup_record_beats [$];
 
   // Checks and summaries
   function automatic void check(bit ok, string group, string text);
@@ -393,6 +402,24 @@ module rse_tb;
           share_end_cycle = core_cycle;
           share_end_tag = int'(rec_tdata[255:240]);
         end
+      end
+
+      // Leaf beats are counted ahead of the record log, so that a record's count holds the beats of its
+      // own cycle.
+      if (measure_catchup) begin
+        if (!rec_tready)
+          catchup_ready_low++;
+        if (axi_rvalid && axi_rready && axi_rid == 2'd0)
+          catchup_beats++;
+        if (rec_tvalid && rec_tready && !rec_tuser[0] && int'(rec_tdata[255:240]) == catchup_tag) begin
+          catchup_records++;
+          if (catchup_released) begin
+            catchup_record_cycles.push_back(core_cycle);
+            catchup_record_beats.push_back(catchup_beats);
+          end
+        end
+        if (rec_tvalid && rec_tready && rec_tlast && catchup_end_tag < 0)
+          catchup_end_tag = int'(rec_tdata[255:240]);
       end
 
       if (rec_tvalid && rec_tready && rec_tlast)
@@ -1161,6 +1188,147 @@ module rse_tb;
       check_counters("lane share");
     endtask
 
+    // A record-bound scan beside a fill-bound one, with the record port stopped once 1,008 records
+    // of the first have left. The window runs from the 256th record after the stop to the first
+    // scan's last record, and gives its record rate and the read bus's cycles per 128 leaf beats.
+    task lane_catchup(int latency, int stall, output longint records, output longint cycles,
+                      output longint beats);
+      string where;
+      int pages;
+      int count;
+      int first;
+      int last;
+      where = $sformatf("lane catchup at latency %0d, stall %0d", latency, stall);
+      records = 0;
+      cycles = 0;
+      beats = 0;
+      u_memory.latency = latency;
+      u_record.ready_pct = 100;
+      invalidate();
+
+      catchup_tag = tag_of(0);
+      catchup_released = 1'b0;
+      catchup_records = 0;
+      catchup_end_tag = -1;
+      catchup_beats = 0;
+      catchup_ready_low = 0;
+      catchup_record_cycles.delete();
+      catchup_record_beats.delete();
+      pages = u_memory.leaf_page_starts;
+
+      measure_catchup = 1'b1;
+      start_scan(0, 1);
+      start_scan(1, 1);
+
+      // Record port stop
+      waiting_for = where;
+      while (catchup_records < 1008 && u_record.pending_count() > 0)
+        @(posedge core_clk);
+      hold_records(1'b1);
+      repeat (stall) @(posedge core_clk);
+      hold_records(1'b0);
+      catchup_released = 1'b1;
+
+      wait_idle(where);
+      measure_catchup = 1'b0;
+      wait_bus_quiet(2 * latency + 64, where);
+      check_pages(0, 1, u_memory.leaf_page_starts - pages, where);
+
+      count = catchup_record_cycles.size();
+      check(catchup_ready_low >= stall, "figures",
+            $sformatf("%s: rec_tready low in only %0d cycles", where, catchup_ready_low));
+      check(catchup_end_tag == tag_of(0), "figures",
+            $sformatf("%s: the fill-bound scan ended before the record-bound one", where));
+      check(count >= 2048, "figures", $sformatf("%s: only %0d records after the stop", where, count));
+      if (count < 2048)
+        return;
+
+      first = 255;
+      last = count - 1;
+      records = longint'(last - first);
+      cycles = catchup_record_cycles[last] - catchup_record_cycles[first];
+      beats = catchup_record_beats[last] - catchup_record_beats[first];
+      $display("%s: %0d records and %0d leaf beats in %0d cycles, %0.1f records per 100 cycles, %0.1f %s", where,
+               records, beats, cycles, 100.0 * real'(records) / real'(cycles), 128.0 * real'(cycles) / real'(beats),
+               "cycles per 128 leaf beats");
+    endtask
+
+    task test_lane_catchup();
+      int latencies [6] = '{20, 60, 100, 150, 200, 250};
+      int stalls [3] = '{100, 300, 1000};
+      longint records [18];
+      longint cycles [18];
+      longint beats [18];
+      real value;
+      real lowest;
+      real slowest;
+      setup_case("lane_catchup", 1'b0);
+      enable();
+      foreach (latencies[i])
+        foreach (stalls[j])
+          lane_catchup(latencies[i], stalls[j], records[3 * i + j], cycles[3 * i + j], beats[3 * i + j]);
+
+      lowest = 100.0;
+      slowest = 0.0;
+      for (int run = 0; run < 18; run++) begin
+        value = cycles[run] > 0 ? 100.0 * real'(records[run]) / real'(cycles[run]) : 0.0;
+        if (value < lowest)
+          lowest = value;
+        value = beats[run] > 0 ? 128.0 * real'(cycles[run]) / real'(beats[run]) : 1.0e6;
+        if (value > slowest)
+          slowest = value;
+      end
+      $display("FIGURE lane_catchup_record_pct %0.1f", lowest);
+      $display("FIGURE lane_catchup_cycles %0.1f", slowest);
+
+      foreach (latencies[i])
+        foreach (stalls[j]) begin
+          int run;
+          run = 3 * i + j;
+          check(cycles[run] > 0 && records[run] * 256 * 132 >= cycles[run] * 168 * 128, "figures",
+                $sformatf("lane catchup at latency %0d, stall %0d: %0d records in %0d cycles, below 63.6 per 100",
+                          latencies[i], stalls[j], records[run], cycles[run]));
+          check(beats[run] > 0 && cycles[run] * 128 <= beats[run] * 132, "figures",
+                $sformatf("lane catchup at latency %0d, stall %0d: %0d leaf beats in %0d cycles, over 132 per 128",
+                          latencies[i], stalls[j], beats[run], cycles[run]));
+        end
+      check_counters("lane catchup");
+    endtask
+
+    // Three scans whose entries all match. The window runs from the record that is a fifth of all
+    // records to the one at three fifths.
+    task test_lane_three();
+      string where;
+      int count;
+      int first;
+      int last;
+      longint records;
+      longint cycles;
+      where = "three record-bound scans";
+      u_memory.latency = 100;
+      setup_case("lane_three", 1'b0);
+      enable();
+      lane_record_cycles.delete();
+      measure_lane = 1'b1;
+      run_scans(0, scan_count - 1, scan_count, 1, where);
+      measure_lane = 1'b0;
+      count = lane_record_cycles.size();
+      check(count >= 10000, "figures", $sformatf("%s: only %0d records", where, count));
+      if (count < 10000)
+        return;
+
+      first = count / 5;
+      last = 3 * count / 5;
+      records = longint'(last - first);
+      cycles = lane_record_cycles[last] - lane_record_cycles[first];
+      $display("%s: %0d records in %0d cycles, from record %0d of %0d", where, records, cycles, first + 1, count);
+      $display("FIGURE lane_three_record_pct %0.1f", 100.0 * real'(records) / real'(cycles));
+      check(records * 100 >= cycles * 95, "figures",
+            $sformatf("%s: %0.1f records per 100 cycles, the specification's bound is 95", where,
+                      100.0 * real'(records) / real'(cycles)));
+      check_counters("lane three");
+    endtask
+
     task test_stalls();
       u_memory.latency = 100;
       setup_case("workload", 1'b0);
@@ -1877,6 +2045,8 @@ module rse_tb;
         "random": bench.test_random();
         "lane_rate": bench.test_lane_rate();
         "lane_share": bench.test_lane_share();
+        "lane_catchup": bench.test_lane_catchup();
+        "lane_three": bench.test_lane_three();
         default: stop($sformatf("unknown test %s", tests[index]));
       endcase
     finish_run();

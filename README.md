@@ -93,7 +93,7 @@ commit named.
 Closed: the specification, interface description and review table (doc/),
 the reference model and its cases, the full RTL at LANES = 4 with the
 repairs of commits 672ee4f and 7c5cdc2, the testbench with twelve runs
-(lane_share runs in lane_rate's, since the bench allows twelve), and `signoff run
+(lane_share, lane_catchup and lane_three run in lane_rate's, since the bench allows twelve), and `signoff run
 signoff/rse.toml --only lock,design,bench,coverage,mutants` (PASS in make
 ci). Four lanes were chosen when three still missed the record-bound phase
 (83 to 84 records per 100 cycles, run r01); since the repair the bench's
@@ -312,7 +312,7 @@ Everything runs from the repository root.
 | `make views`, `make check-views` | the hand-off views of the final database (LEF abstract, Liberty at SS, TT and FF, SPEF, SDC of each mode) into build/rse/views/, and their own check |
 | `make eco`, `make eco-views`, `make eco-check`, `make eco-signoff` | the kit-update ECO on the final database (banned cells replaced and routed if any, then setup, slew and hold repaired under the raised wire capacitance by flavour, and registers still driving a pin over the slew limit moved to SLVT unless they feed a RAM, build/rse/eco_swap/eco_report.csv), its views into build/rse/views_eco/ with their check (`make eco-views-commit` copies the LEF and Liberty to views/), the ECO's check (no banned cell, macros in place, every changed instance in the report; then the same check must fail on a copy of the report without its first row), and all its own checks with its sign-off run |
 | `make eco-planted` | the kit-update ECO's edit stage on a copy of the final database with 16 banned cells planted (scripts/plant_banned.tcl), then the ECO's check against that copy, in build/rse/eco_planted/ (run r16; needs the router's memory) |
-| `make three-lanes` | the bench's throughput runs (workload, latency250, stalls, lane_rate, lane_share) on a copy of the RTL whose LANES default is 3 (scripts/bench_three_lanes.sh) |
+| `make three-lanes` | the bench's throughput runs (workload, latency250, stalls, lane_rate, lane_share, lane_catchup, lane_three) on a copy of the RTL whose LANES default is 3 (scripts/bench_three_lanes.sh) |
 | `make clock-report CLOCK_STAGE=cts` | clock insertion, skew and RAM lead at SS and FF, held to 30 ps and 45 ps |
 | `python3 model/gen_cases.py` | rebuild tests/cases from the reference model |
 | `signoff run signoff/rse.toml`, `signoff run signoff/rse_eco.toml --out build/signoff/rse_eco` | the full sign-off of the frozen design and of the kit-update ECO (run r18: SIGNOFF PASS rse, 28 checks; SIGNOFF PASS rse_eco, 30 checks) |
