@@ -638,10 +638,13 @@ of set read latency. Its workload run prints:
   63.6, as in run lane_rate) and the cycles per 128 leaf beats at the read
   port (bound 132). Each stop is run at read latencies 20, 60, 100, 150, 200
   and 250, and the figures are the worst of the 18 combinations;
-* ``FIGURE lane_three_record_pct N`` (run lane_three): records per 100 cycles
-  while three scans over 31 full leaves each of matching 24-byte entries run
-  at once at read latency 100, from the record that is a fifth of all their
-  records to the one at three fifths (bound at least 95);
+* ``FIGURE lane_three_record_pct N`` and
+  ``FIGURE lane_three_record_pct_second N`` (run lane_three): records per 100
+  cycles while three scans over 31 full leaves each of matching 24-byte
+  entries run at once at read latency 100, from the record that is a fifth of
+  the three scans' records to the one at three fifths (bound at least 95).
+  The first set of scans starts at leaves 4, 8 and 15. Once it has finished,
+  a second set starts at leaves 5, 5 and 8 and is measured on its own;
 * ``FIGURE level_cycles N``: the most cycles that any cached inner level took
   without contention, measured at the ports as the growth of the time from
   command acceptance to the first leaf burst request from one root level to

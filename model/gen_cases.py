@@ -1030,13 +1030,14 @@ def case_lane_three():
     put_chain(case, chain)
     case.roots[0] = (build_levels(case, chain.parent_items(), 2, rng, (16, 16)), 2)
 
-    # Three scans over 31 leaves each, every entry visible at snapshot 0
-    for start in (4, 8, 15):
+    # Two sets of three scans over 31 leaves each, every entry visible at
+    # snapshot 0. The bench runs scans 0 to 2 and then scans 3 to 5.
+    for start in (4, 8, 15, 5, 5, 8):
         case.scan(0, key_value(groups[start][0].key), key_value(groups[start + 30][-1].key), 0)
 
     results = case.lines()[1]
-    assert [len(result.records) for result in results] == [31 * 168] * 3
-    assert [result.leaves for result in results] == [32] * 3
+    assert [len(result.records) for result in results] == [31 * 168] * 6
+    assert [result.leaves for result in results] == [32] * 6
     return case
 
 

@@ -1295,37 +1295,44 @@ module rse_tb;
       check_counters("lane catchup");
     endtask
 
-    // Three scans whose entries all match. The window runs from the record that is a fifth of all
-    // records to the one at three fifths.
-    task test_lane_three();
+    // Three scans at once whose entries all match. The window runs from the record that is a fifth of
+    // the set's records to the one at three fifths.
+    task lane_three(int first, string figure);
       string where;
       int count;
-      int first;
-      int last;
+      int low;
+      int high;
       longint records;
       longint cycles;
-      where = "three record-bound scans";
-      u_memory.latency = 100;
-      setup_case("lane_three", 1'b0);
-      enable();
+      where = $sformatf("three record-bound scans %0d to %0d", first, first + 2);
       lane_record_cycles.delete();
       measure_lane = 1'b1;
-      run_scans(0, scan_count - 1, scan_count, 1, where);
+      run_scans(first, first + 2, 3, 1, where);
       measure_lane = 1'b0;
       count = lane_record_cycles.size();
       check(count >= 10000, "figures", $sformatf("%s: only %0d records", where, count));
       if (count < 10000)
         return;
 
-      first = count / 5;
-      last = 3 * count / 5;
-      records = longint'(last - first);
-      cycles = lane_record_cycles[last] - lane_record_cycles[first];
-      $display("%s: %0d records in %0d cycles, from record %0d of %0d", where, records, cycles, first + 1, count);
-      $display("FIGURE lane_three_record_pct %0.1f", 100.0 * real'(records) / real'(cycles));
+      low = count / 5;
+      high = 3 * count / 5;
+      records = longint'(high - low);
+      cycles = lane_record_cycles[high] - lane_record_cycles[low];
+      $display("%s: %0d records in %0d cycles, from record %0d of %0d", where, records, cycles, low + 1, count);
+      $display("FIGURE %s %0.1f", figure, 100.0 * real'(records) / real'(cycles));
       check(records * 100 >= cycles * 95, "figures",
             $sformatf("%s: %0.1f records per 100 cycles, the specification's bound is 95", where,
                       100.0 * real'(records) / real'(cycles)));
+    endtask
+
+    task test_lane_three();
+      u_memory.latency = 100;
+      setup_case("lane_three", 1'b0);
+      if (scan_count != 6)
+        stop($sformatf("lane three: %0d scans in the case, not 6", scan_count));
+      enable();
+      lane_three(0, "lane_three_record_pct");
+      lane_three(3, "lane_three_record_pct_second");
       check_counters("lane three");
     endtask
 

@@ -13,7 +13,7 @@ module rse_tb_record_sink (
   timeprecision 1ps;
 
   localparam int SCANS_MAX = 1024;
-  localparam int LINES_MAX = 16384;
+  localparam int LINES_MAX = 32768;
 
   // Expected beats of the two outcomes
   logic [259:0] expect_a [0:LINES_MAX-1];
