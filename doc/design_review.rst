@@ -303,3 +303,26 @@ names.
      - Bench lane_share (FIGURE lane_share_cycles, bound 132, at latency 100
        and 250, at four and three lanes); bench workload and stalls at three
        lanes (`make three-lanes`).
+   * - F4
+     - A record-bound scan beside a fill-bound one, with the record port
+       stopped for 100 to 1,000 cycles (bench lane_catchup). At read
+       latencies 20 to 100 the first scan sent 33.1 to 33.3 records per 100
+       cycles after the stop and the read bus took 171 cycles per leaf. Three
+       record-bound scans at latency 100 (bench lane_three, second set) gave
+       93.4 records per 100 cycles. After F3, a lane behind its staging wrote
+       every staged word before its reads while another lane had bursts
+       open, so it decoded half a word per cycle, and with every ring full
+       each cycle lost at a page change or a merge turn was lost for good.
+     - serious
+     - A lane asks for bursts only within a window of what it could decode
+       in one round trip of the read bus plus eight words, so its ring holds
+       little more than the beats in flight and it seldom falls behind its
+       staging. A lane behind its staging writes first only while the
+       descent has a node read open or another lane with bursts open has run
+       dry with an empty record queue.
+     - Bench lane_catchup (FIGURE lane_catchup_record_pct, bound 63.6, and
+       FIGURE lane_catchup_cycles, bound 132, at latencies 20 to 250 after
+       stops of 100, 300 and 1,000 cycles) and lane_three (FIGURE
+       lane_three_record_pct and lane_three_record_pct_second, bound 95), at
+       four and three lanes (`make three-lanes`); own target check of the
+       shared-port flag.

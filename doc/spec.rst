@@ -347,10 +347,24 @@ unit issues no more bursts for that page. Bursts already in the two-entry AR
 queue are still presented, and the lane drops their beats along with the
 others still owed to that page.
 
-A lane's free ring words are its credits. The fill unit issues bursts in
-round-robin order over the lanes with at least four free words and a page to
-stream. Read data with one ID return in issue order, so beats for several
-lanes interleave and the bus stays full.
+The fill unit issues bursts in round-robin order over the lanes that ask for
+one. Read data with one ID return in issue order, so beats for several lanes
+interleave and the bus stays full. A lane asks for a burst only while the
+words that it has asked for and not yet decoded, the new burst included, fit
+in its request window and in its 256 ring words. The ring thus serves as a
+latency buffer, and beats land about when the lane needs them.
+
+The window is what the lane could decode in one round trip of the read bus,
+plus eight words. The lane times one burst at a time, from the cycle in which
+it asks for the burst to its first beat, and counts the cycles in which it
+could have decoded a word: it was streaming a scan, no entry waited on a full
+record queue, and its page still had words to fetch. When the beat lands,
+that count plus eight becomes the window. While a burst is timed, the count
+so far can only widen the window, so a lane that has run dry asks again at
+once. For example, a lane that decodes a word in every cycle at read latency
+100 keeps about 110 words asked for, and a lane that the record port holds
+for half of the cycles keeps about half as many. The window starts at 256
+words after reset.
 
 The macro has a single port and a beat is two words. Each lane keeps its last
 eight arrived words in a write staging of flops, which writes them to the
@@ -362,17 +376,19 @@ from the beats that it sent and from the drained words that the lane reports
 a cycle later, and it sends a beat only when the staging has room.
 
 Read data return in one stream, so a beat that its lane cannot take holds up
-every beat behind it. How a lane shares its port therefore depends on whether
-anyone else waits on the read bus. The fill unit tells each lane when the
-descent has a node read requested or open, or another lane has leaf bursts
-open. While it does, the lane's staging writes ahead of its reads once it
+every beat behind it. How a lane behind its staging shares its port therefore
+depends on whether that costs anyone else throughput. A lane has run dry when
+it streams a scan, its next word has not arrived, no entry waits on its record
+queue, and the queue is empty. The fill unit tells each lane when the descent
+has a node read requested or open, or another lane with leaf bursts open has
+run dry. While it does, the lane's staging writes ahead of its reads once it
 holds three words, so that a whole burst always fits, and the lane reads in
-the other cycles.
-Alone on the bus, a lane reads in every cycle and its writes wait in the
-staging, so that the beats queued for it stay at the read port and its backlog
-drains at one word per cycle. A lane that is 64 or more words behind gets at
-most one burst in 16 cycles, so that a lane held by the record port leaves the
-bus to the others.
+the other cycles. Otherwise the lane reads in every cycle and its writes wait
+in the staging, so that the beats queued for it stay at the read port and its
+backlog drains at one word per cycle. A lane whose records still wait for the
+record port loses nothing while the read bus waits. A lane that is 64 or more
+words behind gets at most one burst in 16 cycles, so that a lane held by the
+record port leaves the bus to the others.
 
 A word that lands from the macro while the lane's pipeline is held is kept in
 a register rather than read again, and a held lane reads one word ahead, so
@@ -380,8 +396,11 @@ that no port cycle is spent twice.
 
 Each lane has a four-record output queue. An entry that finds the queue full,
 with no record leaving in that cycle, holds the lane's decode pipeline until
-one leaves. Nothing else stops a lane while the next word of its page has
-arrived, so a lane decodes one buffer word per cycle.
+one leaves. When the record port lets a held lane go, the beats that were in
+flight still land while it reads its ring, and while another lane has run dry
+each of their words takes a port cycle from the reads. Nothing else stops a
+lane while the next word of its page has arrived, so a lane decodes one buffer
+word per cycle.
 
 The merge is round robin over the lanes with a record ready, one beat per
 cycle.
@@ -424,8 +443,9 @@ synthesis gave 95,974 cells at four lanes and 78,454 at three, so both counts
 lie far above the 50,000 placed instances that the plan estimated, and three
 lanes come nearer. The block was laid out at four lanes when three lanes
 still missed the record-bound phase (run r01). Both counts now meet every
-throughput bound in the testbench (run r17), and the block stays at four lanes
-with its outline and all ten macros.
+throughput bound in the testbench (`make three-lanes` runs its throughput runs
+at three lanes), and the block stays at four lanes with its outline and all
+ten macros.
 
 Signals between units
 ---------------------
@@ -462,8 +482,9 @@ record or status beat), with ``ev_error_code[7:0]`` and ``ev_error_tag[15:0]``
 on a status beat, ``ev_node_fetch`` from the descent and ``ev_leaf_page`` from
 the fill unit (a page taken on for a lane).
 
-The lane and fill unit exchange page requests, page abandon, credits and
-beats, and the lanes hand records to the merge. These interfaces lie inside the
+The lane and fill unit exchange burst requests, beats, staging drains, the
+flags for a lane that is behind or has run dry, and the shared-port flag, and
+the lanes hand records to the merge. These interfaces lie inside the
 leaf data path and are described in the RTL.
 
 Register file

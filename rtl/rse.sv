@@ -233,6 +233,7 @@ module rse #(
   logic [LANES-1:0]       fill_behind;
   logic [LANES-1:0]       stage_drain;
   logic [LANES-1:0]       port_shared;
+  logic [LANES-1:0]       lane_starved;
   logic [LANES-1:0]       beat_valid;
   logic [255:0]           beat_data;
   logic                   beat_error;
@@ -273,6 +274,7 @@ module rse #(
     .fill_behind   (fill_behind),
     .stage_drain   (stage_drain),
     .port_shared   (port_shared),
+    .lane_starved  (lane_starved),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_error    (beat_error),
@@ -318,6 +320,7 @@ module rse #(
       .beat_valid    (beat_valid[i]),
       .stage_drain   (stage_drain[i]),
       .port_shared   (port_shared[i]),
+      .starved       (lane_starved[i]),
       .beat_data     (beat_data),
       .beat_error    (beat_error),
       .rec_valid     (rec_valid[i]),

@@ -41,6 +41,7 @@ module rse_fill #(
   input  logic [LANES-1:0][5:0]  fill_burst,
   input  logic [LANES-1:0]       fill_behind,
   input  logic [LANES-1:0]       stage_drain,
+  input  logic [LANES-1:0]       lane_starved,
   output logic [LANES-1:0]       port_shared,
   output logic [LANES-1:0]       beat_valid,
   output logic [255:0]           beat_data,
@@ -373,8 +374,10 @@ module rse_fill #(
 
   assign node_r_data = beat_data;
 
-  // Open leaf bursts per lane. A lane is told when the descent or another
-  // lane has reads open, because its own beats must then never hold up theirs.
+  // Open leaf bursts per lane. A lane is told when the descent has reads open
+  // or another lane with bursts open has run dry, because its own beats must
+  // then never hold up theirs. A lane that still has words or records to send
+  // loses nothing while a beat waits, and the reads keep their priority.
   logic [LANES-1:0][7:0] lane_open;
   logic [LANES-1:0]      lane_busy;
 
@@ -392,7 +395,8 @@ module rse_fill #(
       for (int i = 0; i < LANES; i++) begin
         lane_open[i]   <= lane_open[i] + (lane_transfer[i] ? 8'd1 : 8'd0)
                         - ((burst_pop && 2'(i) == head_lane) ? 8'd1 : 8'd0);
-        port_shared[i] <= node_ar_valid | (node_open != 2'd0) | (|(lane_busy & ~(LANES'(1) << i)));
+        port_shared[i] <= node_ar_valid | (node_open != 2'd0)
+                        | (|(lane_busy & lane_starved & ~(LANES'(1) << i)));
       end
     end
   end

@@ -1,12 +1,12 @@
 // Decode lane. It runs one scan at a time, from its first leaf to its status
 // beat. Leaf beats from the fill unit land in a 4 KiB ring (u_buf), and the
-// lane decodes one 16-byte word per cycle. The newest words are also kept in
-// flops, so a lane a few words behind decodes from there while writes go on.
-// A longer lag is read back from the macro. The reads then come before the
-// writes, which wait in the staging, unless another stream shares the read
-// port. Entries are assembled from the word stream, their keys rebuilt and
-// checked in a short pipeline, and records wait in a four-entry queue for the
-// merge.
+// lane decodes one 16-byte word per cycle. The lane asks for bursts so that
+// they land about when it needs them, and decodes the newest words from flops
+// while their writes go on. A longer lag is read back from the macro. The
+// reads then come before the writes, which wait in the staging, unless another
+// lane waits on the read bus for data. Entries are assembled from the word
+// stream, their keys rebuilt and checked in a short pipeline, and records wait
+// in a four-entry queue for the merge.
 module rse_lane (
   input  logic         clk,
   input  logic         rst_n,
@@ -33,13 +33,15 @@ module rse_lane (
   // Leaf beats, in the order the lane's bursts were issued. There is no
   // ready: the fill unit counts the staging's words from the beats that it
   // sent and the words that stage_drain reports, and sends a beat only when
-  // the staging can take it. port_shared is high while the descent or
-  // another lane has reads open.
+  // the staging can take it. port_shared is high while the descent has
+  // reads open or another lane waits on the read bus. starved tells the fill
+  // unit that this lane has no word to decode and no record queued.
   input  logic         beat_valid,
   input  logic [255:0] beat_data,
   input  logic         beat_error,
   output logic         stage_drain,
   input  logic         port_shared,
+  output logic         starved,
 
   // Record and status beats, ready to go on the port. A beat moves on every
   // edge where rec_valid and rec_ready are both high. rec_many tells the
@@ -61,11 +63,11 @@ module rse_lane (
 
   // The staging keeps the last 8 words that arrived, written or not. A word
   // older than that is in the macro, and a lane that has fallen that far
-  // behind reads it back. Alone on the read port, it reads in every cycle and
-  // holds its writes in the staging until the fill unit stops sending. While
-  // the port is shared, the staging writes ahead of the reads once it holds
-  // STAGE_ROOM words, so that a whole burst always fits and the lane's beats
-  // never hold up the others.
+  // behind reads it back. It then reads in every cycle and holds its writes in
+  // the staging until the fill unit stops sending, unless port_shared is high.
+  // Then the staging writes ahead of the reads once it holds STAGE_ROOM words,
+  // so that a whole burst always fits and the lane's beats never hold up a lane
+  // that waits for data.
   localparam int STAGE_WORDS = 8;
   localparam int STAGE_ROOM  = 3;
   localparam int STAGE_BEATS = STAGE_WORDS / 2;
@@ -76,6 +78,9 @@ module rse_lane (
   // behind, and taking its bursts away at the first word would starve it once
   // the queue drains.
   localparam logic [9:0] BEHIND_WORDS = 10'd64;
+
+  // Words a lane may keep requested beyond what it decodes in one round trip
+  localparam logic [10:0] WINDOW_MARGIN = 11'd8;
 
   typedef enum logic [1:0] {
     S_IDLE,
@@ -123,6 +128,13 @@ module rse_lane (
   logic [9:0]   fetch_ptr;
   logic [9:0]   decode_base;
   logic [9:0]   next_base;
+
+  // Request window and its round-trip timer
+  logic         pace_active;
+  logic [9:0]   pace_ptr;
+  logic [8:0]   pace_demand;
+  logic [9:0]   window;
+  logic         window_open;
 
   // Page streams: the decode page and at most one page after it
   logic         stream_active;
@@ -461,7 +473,7 @@ module rse_lane (
       stream_active <= stream_active_n;
       fill_page     <= stream_page_n;
       fill_burst    <= stream_burst_n;
-      fill_valid    <= stream_active_n & (held_words <= 10'd252);
+      fill_valid    <= stream_active_n & window_open;
       next_valid    <= next_valid_n;
       next_started  <= next_started_n;
       next_page     <= next_page_n;
@@ -599,7 +611,7 @@ module rse_lane (
   // A word still in the staging is decoded from the flops in any cycle, unless
   // a macro read lands then. An older word is read from the ring, one word
   // ahead while the pipeline is held. The read takes the single port ahead of
-  // the staging's write only while no other stream waits on the read port.
+  // the staging's write only while nobody else waits on the read bus.
   assign write_first = port_shared & (stage_count >= 10'(STAGE_ROOM)) & stage_keep_head;
   assign flop_now    = fetch_ok & in_stage & ~read_valid & ~held_valid;
   assign read_ok     = (state == S_RUN) & ~flush & ~fetch_index[8] & (~freeze | ~(held_valid | read_valid));
@@ -668,6 +680,61 @@ module rse_lane (
     if (freeze && read_valid) begin
       held_word  <= ram_rdata;
       held_index <= read_index;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Request window
+  // ------------------------------------------------------------------
+
+  // The ring serves as a latency buffer. A lane asks for a burst only while
+  // its words in flight and not yet decoded fit in what it could decode over
+  // one round trip of the read bus, plus WINDOW_MARGIN. Its beats then land
+  // about when they are needed, and it rarely falls behind its staging, where
+  // every word costs the macro port a write and a read. One burst at a time is
+  // timed from the cycle it is asked for to its first beat, counting the
+  // cycles in which the lane could have decoded. While a burst is timed, the
+  // count so far may widen the window, so a lane that has run dry asks again
+  // at once.
+  logic        demand;
+  logic [10:0] pace_window;
+  logic [10:0] window_limit;
+  logic [10:0] window_cost;
+
+  assign demand       = (state == S_RUN) & ~freeze & ~flush & ~fetch_index[8];
+  assign pace_window  = {2'b00, pace_demand} + WINDOW_MARGIN;
+  assign window_limit = (pace_active && pace_window > {1'b0, window}) ? pace_window : {1'b0, window};
+  assign window_cost  = {1'b0, held_words} + 11'd4;
+  assign window_open  = (window_cost <= window_limit) & (window_cost <= 11'd256);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pace_active <= 1'b0;
+      pace_ptr    <= '0;
+      pace_demand <= '0;
+      window      <= 10'd256;
+    end else if (pace_active) begin
+      if (beat_valid && arrive_ptr == pace_ptr) begin
+        pace_active <= 1'b0;
+        window      <= (pace_window > 11'd256) ? 10'd256 : pace_window[9:0];
+      end else if (demand && pace_demand != 9'h1ff) begin
+        pace_demand <= pace_demand + 9'd1;
+      end
+    end else if (fill_valid) begin
+      pace_active <= 1'b1;
+      pace_ptr    <= alloc_ptr;
+      pace_demand <= '0;
+    end
+  end
+
+  // A lane that has run dry with no record queued loses throughput for every
+  // cycle that the read bus waits on another lane's beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starved <= 1'b0;
+    end else begin
+      starved <= (state == S_RUN) & ~freeze & ~flush & ~fetch_index[8] & (lag_words == 10'd0)
+               & (queue_count == 3'd0);
     end
   end
 

@@ -587,10 +587,14 @@ module rse_own_tb;
   // Each lane's open leaf bursts are counted from its own handshakes. A burst
   // opens at the edge that completes its grant and closes at the edge that
   // sends the second of its two beats, dropped beats included. A node read
-  // stays open from its request to its last beat. A lane's port_shared must
-  // be high exactly while the descent has a node read requested or open or
-  // another lane has bursts open. It is checked once that condition has held
-  // for SHARE_STEADY samples, because the fill unit registers the flag.
+  // stays open from its request to its last beat. A lane has run dry while
+  // it streams a scan, its next word has not arrived, no entry waits on its
+  // record queue and the queue is empty. A lane's port_shared must be high
+  // exactly while the descent has a node read requested or open or another
+  // lane has bursts open and ran dry one sample earlier, since the lane
+  // registers that state before the fill unit does. It is checked once that
+  // condition has held for SHARE_STEADY samples, because the fill unit
+  // registers the flag.
   //
   // A grant is counted one sample after its handshake, at the edge where it
   // takes effect, as beat_valid already is. Where one lane's last burst closes
@@ -604,13 +608,26 @@ module rse_own_tb;
   int     node_reads_open = 0;
   bit     node_granted = 1'b0;
   bit     share_expected [LANES];
+  logic [LANES-1:0] lane_dry;
+  bit     dry_before [LANES];
+  longint dry_samples = 0;
   int     share_steady [LANES];
   longint share_checks [2];
   int     share_wrong = 0;
   int     share_count_errors = 0;
 
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_dry
+    assign lane_dry[lane] = dut.g_lane[lane].u_lane.state === 2'd1
+                          && dut.g_lane[lane].u_lane.arrive_ptr === dut.g_lane[lane].u_lane.fetch_ptr
+                          && dut.g_lane[lane].u_lane.queue_count === 3'd0
+                          && dut.g_lane[lane].u_lane.freeze === 1'b0
+                          && dut.g_lane[lane].u_lane.flush === 1'b0
+                          && dut.g_lane[lane].u_lane.fetch_index[8] === 1'b0;
+  end
+
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
+      dry_before[lane]     = 1'b0;
       bursts_open[lane]    = 0;
       beat_second[lane]    = 1'b0;
       burst_granted[lane]  = 1'b0;
@@ -631,6 +648,7 @@ module rse_own_tb;
         beat_second[lane]   = 1'b0;
         burst_granted[lane] = 1'b0;
         share_steady[lane]  = 0;
+        dry_before[lane]    = 1'b0;
       end
     end else begin
       // Reads opened and closed
@@ -668,7 +686,7 @@ module rse_own_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         others_open = 0;
         for (int other = 0; other < LANES; other++)
-          if (other != lane)
+          if (other != lane && dry_before[other])
             others_open += bursts_open[other];
         expected = dut.node_ar_valid === 1'b1 || node_reads_open > 0 || others_open > 0;
         if (share_steady[lane] > 0 && expected == share_expected[lane]) begin
@@ -683,11 +701,16 @@ module rse_own_tb;
             share_wrong++;
             failures++;
             if (share_wrong <= 5)
-              $display("FAIL: lane %0d port_shared %b at %0.3f ns, %b expected for %0d cycles (%0d node, %0d leaf reads)",
+              $display("FAIL: lane %0d port_shared %b at %0.3f ns, %b expected for %0d cycles (%0d node, %0d leaf reads of dry lanes)",
                        lane, dut.port_shared[lane], $realtime, expected, share_steady[lane], node_reads_open,
                        others_open);
           end
         end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        dry_before[lane] = lane_dry[lane];
+        if (lane_dry[lane])
+          dry_samples++;
       end
     end
   end
@@ -1260,10 +1283,10 @@ module rse_own_tb;
     end
 
     // Read port sharing
-    $display("port_shared: %0d checks low, %0d high, %0d wrong, %0d counting errors", share_checks[0],
-             share_checks[1], share_wrong, share_count_errors);
+    $display("port_shared: %0d checks low, %0d high, %0d wrong, %0d counting errors, %0d lane samples dry",
+             share_checks[0], share_checks[1], share_wrong, share_count_errors, dry_samples);
     if (share_checks[0] == 0 || share_checks[1] == 0 || share_wrong > 0 || share_count_errors > 0) begin
-      $display("MISS: port_shared did not follow the node reads and the other lanes' open bursts");
+      $display("MISS: port_shared did not follow the node reads and the open bursts of lanes that ran dry");
       pass = 1'b0;
     end
 
