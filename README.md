@@ -16,14 +16,20 @@ GDS of the frozen design, and the ten RAM macros outlined
 (scripts/routed_picture.py). The kit-update ECO changed only cells'
 threshold flavours in place and no wire.
 
-**Status: not signed off for hand-off.** The present RTL (commit 7c5cdc2,
-design review, Changes after RTL freeze, F3) shares the read port between
-lanes, so a lane that catches up on its ring no longer holds the other
-lanes' beats (bench run lane_share). Run r18 laid it out from an empty
-build folder with the flow of 7c5cdc2 and the frozen outline, pins and macro
-placement, through the final stage, and then ran the kit-update ECO on it
-with the flow of 5b33799, which adds a step for registers that drive a pin
-over the slew limit (runs/r18_lane_share.rst). `make signoff-frozen
+**Status: not signed off for hand-off.** The present RTL (commit c1d412e,
+design review, Changes after RTL freeze, F4) gives each lane a request
+window of what it decodes in one round trip of the read bus, and lets a lane
+behind its staging write first only while another lane has run dry, so a
+lane that shares the read port decodes one word per cycle again and catches
+up after a record-port stop (bench runs lane_catchup and lane_three). Its
+layout, run r19, was started from an empty build folder with the flow of
+c1d412e and the frozen outline, pins and macro placement, and has not
+finished (runs/r19_request_window.rst). Every layout, sign-off and ECO
+figure below is still that of run r18, the layout of the previous RTL
+(commit 7c5cdc2, review table F3). Run r18 ran through the final stage, and
+then the kit-update ECO with the flow of 5b33799, which adds a step for
+registers that drive a pin over the slew limit (runs/r18_lane_share.rst).
+`make signoff-frozen
 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` ended `SIGNOFF PASS rse: 28
 passed` and `make eco-signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` ended
 `SIGNOFF PASS rse_eco: 30 passed`, in both modes at SS, TT and FF, and runs/signoff.csv holds
@@ -62,8 +68,8 @@ still drives a pin over the slew limit to its SLVT twin (flow/eco_slew.tcl).
 Frozen: the final database of the frozen design, kit rules. ECO: the
 kit-update ECO, extracted with the raised capacitance (+10% on M1 to M3,
 +6% on M4 to M7) at every corner. Layout figures are from run r18 (RTL and
-flow of 7c5cdc2, the ECO's swap stage from 5b33799), RTL figures from the
-commit named.
+flow of 7c5cdc2, the ECO's swap stage from 5b33799), which is not the
+present RTL. RTL figures are from the commit named.
 
 | Target (the specification's) | Frozen | ECO | Source |
 |---|---|---|---|
@@ -72,18 +78,18 @@ commit named.
 | clock skew within 30 ps at SS and FF, port registers included | 41.7 ps at SS, 31.8 ps at FF, port registers 30.3 and 27.3 ps (missed, signoff/pending) | 41.5 ps at SS, 33.2 ps at FF (missed); port registers 28.5 and 27.7 ps | scripts/clock_report.tcl, r18; sign-off's own port skew check passes (21.2 ps at SS against 55.6) |
 | SRAM clock lead at least 45 ps at FF | 35.3 and 36.5 ps on the node cache's pointer RAMs (missed, signoff/pending), 46.1 to 59.3 ps on the other eight | 34.7 and 35.9 ps on the pointer RAMs (missed), 45.8 to 60.3 ps on the others | scripts/clock_report.tcl, r18 |
 | no global-route overflow; routed with no open or short | overflow 0, 26.47% of tracks; the router left no marker; routing and DRC checks clean | no wire changed; routing and DRC checks clean | r18 global and detailed route; sign-off, r18 |
-| one 4 KiB leaf per 128 cycles (bound 132) | 128 at read latency 100 and 250; 128.0 and 128.0 beside a lane held by a record port ready 30% of the time (128.0 and 128.1 at LANES = 3) | same RTL | bench workload, latency250 and lane_share, commit 7c5cdc2 and sign-off r18; `make three-lanes` |
-| one record per cycle (bound 95 per 100) | 100, and 100 after record-port stalls; 96 and 95 at LANES = 3 | same RTL | bench workload and stalls, commit 7c5cdc2 and sign-off r18; `make three-lanes` |
+| one 4 KiB leaf per 128 cycles (bound 132) | 128 at read latency 100 and 250; 128.0 and 128.2 beside a lane held by a record port ready 30% of the time (128.2 and 128.2 at LANES = 3); 131.1 at worst beside a record-bound lane that catches up after a record-port stop, at read latencies 20 to 250 (128.2 to 128.4 up to latency 200), at both lane counts | RTL of 7c5cdc2 on r18: 128, 128.0 and 128.0; 171.6 after a stop at latencies 20 to 100 | bench workload, latency250, lane_share and lane_catchup, commit c1d412e; `make three-lanes` |
+| one record per cycle (bound 95 per 100) | 99, and 99 after record-port stalls (99 and 98 at LANES = 3); 100.0 and 100.0 for two sets of three record-bound scans at both lane counts | RTL of 7c5cdc2 on r18: 100 and 100 (96 and 95 at LANES = 3); 96.8 and 93.4 for the two sets | bench workload, stalls and lane_three, commit c1d412e; `make three-lanes` |
 | at most 7 cycles per cached inner level | 4 (bench); 3 or 4 on 992 levels, worst 4 | same RTL | bench workload; scripts/targets.sh, 2153be7 |
 | eight separator compares and child select in one cycle | child register loaded at the first edge after the row leaves the macros on 1,092 selects, 0 wrong | same RTL | scripts/targets.sh, 2153be7 |
-| one 16-byte buffer word per cycle per lane (at least 128 in 132 cycles) | one lane alone decoded 3,072 words in 3,072 cycles on a record-bound scan and 12,288 in 12,288 on a fill-bound one; a lane alone over 24 full leaves of records sends 65.6 records per 100 cycles at read latency 60 and 200 (one word a cycle, bound 63.6) | same RTL | scripts/targets.sh, 2153be7, and bench lane_rate, sign-off r18 |
+| one 16-byte buffer word per cycle per lane (at least 128 in 132 cycles) | one lane alone decoded 3,072 words in 3,072 cycles on a record-bound scan and 12,288 in 12,288 on a fill-bound one; a lane alone over 24 full leaves of records sends 65.6 records per 100 cycles at read latency 60 and 200 (one word a cycle, bound 63.6); a record-bound lane beside a fill-bound one sends 64.2 records per 100 cycles at worst from the 256th record after a record-port stop of 100, 300 or 1,000 cycles, at read latencies 20 to 250 and both lane counts (65.5 to 65.7 up to latency 200) | RTL of 7c5cdc2 on r18: the lane-alone figures the same; 33.1 after a stop at latencies 20 to 100 | scripts/targets.sh and bench lane_rate and lane_catchup, commit c1d412e |
 | no unknown control output after reset | 0 unknowns in 20,552 checks (Icarus, four-state) | same RTL | scripts/four_state.sh, r18 |
 | scan shift through every chain | 16 chains (15 of 1,433 or 1,434 flops, one of 85) pass on the final netlist, 1,594 shifts | 16 chains pass on the ECO's netlist, 1,594 shifts | scripts/scan_shift.sh, r18 |
 | command and record ports 450 ps, AXI4 600 ps, registers 4.0 ns | in the constraints; sign-off's sdc, constrained and port timing pass (output setup +304.6 ps at SS) | pass (output setup +301.4 ps at SS) | constraints/, sign-off r18 |
 | SLVT at most 25% of cells | 583 of 139,707 logic cells (0.42%) | 873 of 139,707 (0.62%) | scripts/slvt_share.tcl, r18 |
 | 4:1 outline at 52% starting utilization | core 485.622 x 121.230 um, die 489.942 x 125.550 um, frozen; 52.54% after global placement; utilization 57.08% | outline, pins and tree unchanged (sign-off's frozen check); 57.08% | scripts/check_floorplan.tcl in make ci; scripts/utilization.tcl, CI of 5b33799 and r18 |
 | coverage of lines and branches at least 90% | 99.1% and 98.9% | same RTL | signoff coverage in make ci; sign-off, r18 |
-| mutants | 27 of 30 and 19 of 20 caught; the own target check fails on each of the four survivors | same RTL | signoff mutants, sign-off r18; scripts/targets.sh |
+| mutants | 27 of 30 and 19 of 20 caught; the own target check fails on each of the four survivors, on one of them only incidentally (see the open items) | RTL of 7c5cdc2: 27 of 30 and 19 of 20 | signoff mutants in make ci, commit c1d412e; scripts/targets.sh |
 | static IR drop within 3% per rail | 1.39% VDD, 1.33% VSS (9.7 mV) at 104.7 mW | 1.39% VDD, 1.33% VSS (9.7 mV) at 105.3 mW | sign-off, r18 |
 | power on the workload | 104.7 mW at TT | 105.3 mW at TT | sign-off, r18 |
 | kit update: no banned cell, equal logic, macros unmoved, every change reported | n/a | no banned instance in the design before or after (none to replace); 291 cells resized in place (288 setup, 3 slew, one of them the register u_fill.second_beat), none added, removed or moved, no net rerouted; macros unmoved; report complete, and the check fails on a copy of the report without one row; on a copy with 16 planted banned cells all were replaced and routed, report complete (run r16) | scripts/eco_check.py and sign-off's frozen check, r18; `make eco-planted`, r16 |
@@ -92,15 +98,17 @@ commit named.
 
 Closed: the specification, interface description and review table (doc/),
 the reference model and its cases, the full RTL at LANES = 4 with the
-repairs of commits 672ee4f and 7c5cdc2, the testbench with twelve runs
-(lane_share, lane_catchup and lane_three run in lane_rate's, since the bench allows twelve), and `signoff run
+repairs of commits 672ee4f, 7c5cdc2 and c1d412e, the testbench with
+twelve runs (lane_share, lane_catchup and lane_three run in lane_rate's,
+since the bench allows twelve), and `signoff run
 signoff/rse.toml --only lock,design,bench,coverage,mutants` (PASS in make
 ci). Four lanes were chosen when three still missed the record-bound phase
 (83 to 84 records per 100 cycles, run r01); since the repair the bench's
 throughput runs pass at three lanes too (`make three-lanes`, part of make
 ci), and the block stays at four lanes with its fixed outline and ten
 macros. The flow builds the frozen design from an empty build folder to a
-routed GDS and the kit-update ECO from it, and on run r18 the whole
+routed GDS and the kit-update ECO from it, and on run r18 (the RTL of
+7c5cdc2) the whole
 sign-off of the frozen design ends SIGNOFF PASS, and so does the
 kit-update ECO's (`SIGNOFF PASS rse_eco: 30 passed`): setup and hold in both modes at SS, TT
 and FF, slew and capacitance, port timing and skew, routing, DRC, LVS,
@@ -117,16 +125,19 @@ post-ECO block of run r18.
 Open (signoff/pending holds the clock skew and RAM lead rows); the block is
 not signed off for hand-off and release 1.0 is not made:
 
-* At LANES = 3 the record-bound figures are 96 and, after record-port
-  stalls, 95 against the bound of 95 (the block is built at four lanes,
-  where both are 100). Writing the staging first while the port is shared
-  costs each lane whose words pass through its ring a write and a read per
-  word, and with three record-bound scans every ring is full.
+* The layout of the present RTL (commit c1d412e, run r19) has not
+  finished, so the layout, sign-off, ECO and view figures above, the
+  picture and doc/integration.rst are those of run r18 on the RTL of
+  7c5cdc2, and the committed views are r18's. Sign-off, the project's own
+  checks on the netlists, the kit-update ECO and its views must be run
+  again on r19's database.
 * Bench run lane_share measures the whole read bus only, so a fill unit
   that starved the held lane would pass it. The limit of one burst in 16
   cycles for a lane 64 words behind is held by the own target check (least
-  spacing 16 cycles over 3,284 bursts to lanes behind, commit 2153be7), but
-  that monitor relies on axi_arready staying high there. At three lanes the
+  spacing 16 cycles over 40 bursts to lanes behind on commit c1d412e, where
+  the request window keeps lanes from falling that far behind, against
+  3,284 on 2153be7), but that monitor relies on axi_arready staying high
+  there. At three lanes the
   fourth scan waits for a lane until the window has closed. The record
   port's ready draws were checked at 10% to 100% only on scratch copies of
   the bench (128.0 to 128.9).
@@ -141,7 +152,11 @@ not signed off for hand-off and release 1.0 is not made:
   latencies 60 to 250 in the scratch copy) and fails on five port_shared
   mutants, among them the flag one register late (959 wrong). The
   committed check runs at read latency 100 only, where that coincidence
-  does not occur.
+  does not occur. Since commit c1d412e the monitor counts another lane's
+  bursts only while that lane ran dry one sample earlier, judged from its
+  ring pointers, state and record queue. It passes on the RTL and fails on a
+  fill unit with the old rule (449,106 wrong) and on a lane whose dry flag
+  ignores its record queue (17,919 wrong), both scratch copies.
 * Clock skew on extracted parasitics is 41.7 ps at SS and 31.8 ps at FF on
   the frozen design of run r18 and 41.5 ps at SS and 33.2 ps at FF on the ECO's, against the
   plan's 30 ps, and the port registers spread by 30.3 ps at SS (27.3 ps at
@@ -249,34 +264,44 @@ not signed off for hand-off and release 1.0 is not made:
   from +5.7 to -9.3 ps). Pessimistic layer values were found but not
   put into the flow.
 * The block is about 2.6 times the plan's size per lane. The three-lane
-  configuration passes the bench's throughput runs (run r17) but has not
-  been laid out.
+  configuration passes the bench's throughput runs (commit c1d412e) but has
+  not been laid out.
 * The lane's decode-rate assertion excuses, besides an entry held by a full
   record queue that is not emptied and a word not yet arrived, the cycle in
   which the lane leaves a page or ends its scan, and the cycles after a
   page's last word while the lane waits for that decision. Neither decodes a
-  word of the page, and in both the lane is not stalled. Since commit
-  7c5cdc2 it also excuses a cycle in which the staging's write takes the
-  macro port from a ring read while the port is shared. These go beyond
+  word of the page, and in both the lane is not stalled. It also excuses a
+  cycle in which the staging's write takes the macro port from a ring read
+  while port_shared is high, which since commit c1d412e means that the
+  descent has a node read open or another lane with bursts open has run dry.
+  That excuse was to go with the repair of c1d412e, and it stays: built
+  without it, the assertion fails in bench lane_catchup at read latency 100
+  and in workload. After a record-port stop, the beats that were already in
+  flight land at up to one word per cycle while the lane reads its ring,
+  and the read bus cannot hold them while a lane that ran dry waits behind,
+  so each of their words takes a port cycle from the reads. These go beyond
   the three causes that the assertion was to excuse (a full queue, a held
   record port, a word not arrived). The sign-off bench builds the RTL without
   its assertions, so only the own target check (and a bench build with
   Verilator's --assert, run r17) holds them.
-* Four mutants survive the sign-off bench of commit 7c5cdc2, which may not
-  reach inside the design (`signoff help function`), and the own target check
-  fails on each. Lane 1's count of open bursts in the fill unit with bit 2
-  stuck at 0 (4) gives the other lanes a wrong port_shared, which only moves
-  port cycles. The own target check counts every lane's open bursts from its
-  grants and beats and holds port_shared to them and to the descent's node
-  reads, and the fill unit's assertion on a burst closed while none is open
-  fails too. Lane 2's read address with bit 3 inverted (17) misjudges its
-  free ring words by eight, which matters only when the ring is full. The own
-  target check stops the record port in spells while the four record-bound
-  scans run, so that every ring fills, and holds each lane to asking for a
-  burst only with four free words. The lane's assertions on held words and
-  on a ring word read back after it was overwritten fail there as well.
-  Lane 3's freeze forced on whenever its record queue is full (24) only
-  costs cycles, and the lane's decode-rate assertion fails in the four
+* Four mutants survive the sign-off bench of commit c1d412e, which may not
+  reach inside the design (`signoff help function`). They are the four that
+  survived on 7c5cdc2, and the own target check was run on a scratch copy
+  of each. Lane 1's count of open bursts in the fill unit with bit 2 stuck
+  at 0 (4) gives the other lanes a wrong port_shared, which only moves port
+  cycles. The own target check counts every lane's open bursts from its
+  grants and beats and holds port_shared to them, to the dry lanes and to
+  the descent's node reads, and fails, as does the fill unit's assertion on
+  a burst closed while none is open. Lane 2's read address with bit 3
+  inverted (18) misjudges its ring words by eight while a read is in
+  flight, which matters only when the ring is nearly full. The request
+  window now keeps a lane that reads its ring far from a full ring, so the
+  ring-credit monitor no longer sees the fault, and the own target check
+  fails on this mutant only incidentally (lane 3 then got no two bursts
+  while behind, so its burst spacing went untested). A case that reads a
+  nearly full ring with a wide window (read latency near 250) is still
+  needed. Lane 3's freeze forced on whenever its record queue is full (25)
+  only costs cycles, and the lane's decode-rate assertion fails in the four
   record-bound scans together. The descent's clock request forced on (99)
   changes no port (the gate only saves power). The own target check holds
   that request low from the third idle cycle and fails on this mutant.
