@@ -60,10 +60,12 @@ The window alone (with the old port_shared) passed lane_catchup but left
 the three-lane record phase at 92 and lane_three at 93.4 to 96.3, with the
 lanes writing first in a quarter of their cycles. Reading first always
 passed the record runs (98 to 100) but let a held lane stall the read bus
-in lane_share at three lanes (136). Counting a word in flight twice while
-the lane reads its ring, or limiting lanes 12 to 32 words behind to one
-burst in 16 cycles, made the record runs worse. These were scratch copies
-of the RTL with the bench at seed 1; only the committed form is in the tree.
+in lane_share at three lanes (136). With the window and the old
+port_shared, limiting lanes 12 to 32 words behind to one burst in 16 cycles
+left the lane_three-like runs at 90 to 92, and with the new port_shared,
+counting each word in flight twice while the lane reads its ring left them
+at 77 to 82. These were scratch copies of the RTL and of the bench's cases
+at seed 1; only the committed form is in the tree.
 
 The decode-rate assertion keeps its excuse for a staging write that takes
 the port from a ring read while port_shared is high. Built without it, the
