@@ -108,12 +108,24 @@ Layout
 ======
 
 ``make groute FLOW_THREADS=12`` from an empty build folder at commit
-c1d412e, with the frozen outline, pins and macro placement. Figures as the
-flow reports them (setup at SS, hold at FF):
+c1d412e, with the frozen outline, pins and macro placement, then ``make
+final eco FLOW_THREADS=12`` on the same folder. Figures as the flow reports
+them (setup at SS, hold at FF), r18's in parentheses:
 
 ==========================  ===========================================
 Stage                       Figures
 ==========================  ===========================================
-synthesis                   118,343 cells, 29,225.7 um2 (r18: 116,664
-                            and 29,074.1)
+synthesis                   118,343 cells, 29,225.7 um2 (116,664 and
+                            29,074.1)
+placement                   setup +28.1 ps, hold +11.4 ps (+29.1, +11.8)
+clock tree                  setup +20.7 ps, hold +8.6 ps (+7.9, +7.3)
+global route                overflow 0, 27.23% of tracks, 1,487,886 um
+                            (0, 26.47%, 1,444,325); setup +30.4 ps, hold
+                            +8.6 ps (+30.1, +5.7); 142,732 cells, 58%
+                            (139,707, 57%); busiest tile 93%
 ==========================  ===========================================
+
+Global route took 41 minutes from the start of synthesis. Its congestion
+map (build/rse/groute/congestion.png, not committed) shows the same pattern
+as r18's, with no tile above full on any layer, so detailed routing was
+started on it.
