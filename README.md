@@ -140,7 +140,8 @@ not signed off for hand-off and release 1.0 is not made:
   there. At three lanes the
   fourth scan waits for a lane until the window has closed. The record
   port's ready draws were checked at 10% to 100% only on scratch copies of
-  the bench (128.0 to 128.9).
+  the bench (128.0 to 128.9 on 7c5cdc2, 128.0 to 129.9 on c1d412e, the most
+  at 10% and three lanes).
 * The own target check's port_shared monitor counted a burst as open one
   cycle before the fill unit does, so where one lane's last burst closes in
   the cycle that grants another lane, it took the fill unit's correct
