@@ -550,8 +550,15 @@ module rse_own_tb;
   int ring_words_most [LANES];
   int ring_credit_faults = 0;
 
+  // The same count while a ring read is in flight, taken only in the phase
+  // that brings the rings to their limit at read latency 250. The lane then
+  // counts its held words from the read's address instead of fetch_ptr.
+  bit ring_read_open = 1'b0;
+  int ring_read_words_most [LANES];
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_ring_monitor
     initial ring_words_most[lane] = 0;
+    initial ring_read_words_most[lane] = 0;
 
     always @(posedge dut.g_lane[lane].lane_clk) begin
       logic [9:0] unfetched;
@@ -560,6 +567,9 @@ module rse_own_tb;
         unfetched = dut.g_lane[lane].u_lane.alloc_ptr - dut.g_lane[lane].u_lane.fetch_ptr;
         if (int'(unfetched) > ring_words_most[lane])
           ring_words_most[lane] = int'(unfetched);
+        if (ring_read_open && dut.g_lane[lane].u_lane.read_valid === 1'b1
+            && int'(unfetched) > ring_read_words_most[lane])
+          ring_read_words_most[lane] = int'(unfetched);
         fault = 1'b0;
         if (dut.fill_valid[lane] === 1'b1 && unfetched > 10'd252) begin
           fault = 1'b1;
@@ -1063,9 +1073,48 @@ module rse_own_tb;
   localparam int RECORD_GO = 40;
   localparam int RECORD_SPELLS = 30;
 
+  // Ring reads at the credit limit. RING_LEAD lets the first timed burst set
+  // the window, and RING_GO covers two round trips, so that the window is
+  // whole again before the next stop.
+  localparam int RING_LATENCY = 250;
+  localparam int RING_LEAD = 600;
+  localparam int RING_STOP = 30;
+  localparam int RING_GO = 570;
+  localparam int RING_SPELLS = 4;
+
+  // Each lane in turn runs the record-bound scan alone, with the lanes below
+  // it taken by short scans first. At read latency 250 its window is the
+  // whole ring, and a short record-port stop puts it behind its staging, so
+  // that it reads its ring back while it asks for bursts at the limit.
+  task automatic ring_reads(int record_scan, int short_scan);
+    int target;
+    int latency_before;
+    latency_before = latency;
+    latency = RING_LATENCY;
+    ring_read_open = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int below = 0; below < lane; below++)
+        start_scan(short_scan);
+      start_scan(record_scan);
+      target = status_beats + lane + 1;
+      repeat (RING_LEAD) @(posedge core_clk);
+
+      for (int spell = 0; spell < RING_SPELLS; spell++) begin
+        rec_tready <= 1'b0;
+        repeat (RING_STOP) @(posedge core_clk);
+        rec_tready <= 1'b1;
+        repeat (RING_GO) @(posedge core_clk);
+      end
+      wait_done(target, 50000);
+    end
+    ring_read_open = 1'b0;
+    latency = latency_before;
+  endtask
+
   task automatic test_targets();
     int alone;
     int record_alone;
+    int level_first;
     int streaming;
     int sending;
     int target;
@@ -1082,6 +1131,7 @@ module rse_own_tb;
     // scans together, and these again with the record port stopped in spells
     alone = -1;
     record_alone = -1;
+    level_first = -1;
     streaming = 0;
     sending = 0;
     for (int scan = 0; scan < scan_count; scan++) begin
@@ -1095,9 +1145,11 @@ module rse_own_tb;
           record_alone = scan;
         sending++;
       end
+      if (phases[scan] == 4'd2 && level_first < 0)
+        level_first = scan;
     end
-    if (alone < 0 || record_alone < 0) begin
-      $display("FAIL: the case lacks fill-bound or record-bound scans");
+    if (alone < 0 || record_alone < 0 || level_first < 0) begin
+      $display("FAIL: the case lacks fill-bound, record-bound or level scans");
       failures++;
       return;
     end
@@ -1162,6 +1214,9 @@ module rse_own_tb;
         target = status_beats + 1;
         wait_done(target, 50000);
       end
+
+    // Ring reads at the credit limit, each lane in turn
+    ring_reads(record_alone, level_first);
   endtask
 
   task automatic test_descents();
@@ -1227,6 +1282,7 @@ module rse_own_tb;
     real worst_rate;
     longint skipped;
     int bursts_behind;
+    int worst_words;
     pass = failures == 0;
 
     // Buffer use while a fill word waits
@@ -1281,6 +1337,22 @@ module rse_own_tb;
       $display("MISS: a lane asked for a burst without four free ring words, or held more than its ring");
       pass = 1'b0;
     end
+
+    // Ring credits while a ring read is in flight
+    worst_words = 256;
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d: at most %0d ring words granted and not fetched with a ring read in flight, at read latency %0d",
+               lane, ring_read_words_most[lane], RING_LATENCY);
+      if (ring_read_words_most[lane] < worst_words)
+        worst_words = ring_read_words_most[lane];
+    end
+    $display("FIGURE ring_words_while_reading %0d", worst_words);
+    for (int lane = 0; lane < LANES; lane++)
+      if (ring_read_words_most[lane] < 253) begin
+        $display("MISS: lane %0d never had fewer than four free ring words while reading its ring, so its credit limit went untested there",
+                 lane);
+        pass = 1'b0;
+      end
 
     // Read port sharing
     $display("port_shared: %0d checks low, %0d high, %0d wrong, %0d counting errors, %0d lane samples dry",
