@@ -100,9 +100,14 @@ on c1d412e's files passed: bench 16 of 16, 27 of 30 and 19 of 20 mutants
 caught, the same four survivors as on 7c5cdc2. The own target check passes
 (port_shared monitor on the new rule: 485,093 checks low, 378,579 high, 0
 wrong) and fails on scratch copies with the old fill rule and with a dry
-flag that ignores the record queue. It fails on each survivor, on lane 2's
-inverted read address bit only incidentally (README, open items). The
-four-state run passes (20,552 checks, 0 unknown).
+flag that ignores the record queue. On lane 2's inverted read-address bit
+it first failed only incidentally, since the window keeps a lane that reads
+its ring far from a full ring at read latency 100. Commit 1fc2d3d adds a
+phase at read latency 250 with the record port stopped in short spells,
+where each lane reads its ring at the credit limit (253 to 255 words held),
+and the check then fails on that survivor with 14 ring-credit faults and
+the lane's assertion on held words. The four-state run passes (20,552
+checks, 0 unknown).
 
 Layout
 ======

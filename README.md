@@ -89,7 +89,7 @@ present RTL. RTL figures are from the commit named.
 | SLVT at most 25% of cells | 583 of 139,707 logic cells (0.42%) | 873 of 139,707 (0.62%) | scripts/slvt_share.tcl, r18 |
 | 4:1 outline at 52% starting utilization | core 485.622 x 121.230 um, die 489.942 x 125.550 um, frozen; 52.54% after global placement; utilization 57.08% | outline, pins and tree unchanged (sign-off's frozen check); 57.08% | scripts/check_floorplan.tcl in make ci; scripts/utilization.tcl, CI of 5b33799 and r18 |
 | coverage of lines and branches at least 90% | 99.1% and 98.9% | same RTL | signoff coverage in make ci; sign-off, r18 |
-| mutants | 27 of 30 and 19 of 20 caught; the own target check fails on each of the four survivors, on one of them only incidentally (see the open items) | RTL of 7c5cdc2: 27 of 30 and 19 of 20 | signoff mutants in make ci, commit c1d412e; scripts/targets.sh |
+| mutants | 27 of 30 and 19 of 20 caught; the own target check fails on each of the four survivors | RTL of 7c5cdc2: 27 of 30 and 19 of 20 | signoff mutants in make ci, commit c1d412e; scripts/targets.sh, 1fc2d3d |
 | static IR drop within 3% per rail | 1.39% VDD, 1.33% VSS (9.7 mV) at 104.7 mW | 1.39% VDD, 1.33% VSS (9.7 mV) at 105.3 mW | sign-off, r18 |
 | power on the workload | 104.7 mW at TT | 105.3 mW at TT | sign-off, r18 |
 | kit update: no banned cell, equal logic, macros unmoved, every change reported | n/a | no banned instance in the design before or after (none to replace); 291 cells resized in place (288 setup, 3 slew, one of them the register u_fill.second_beat), none added, removed or moved, no net rerouted; macros unmoved; report complete, and the check fails on a copy of the report without one row; on a copy with 16 planted banned cells all were replaced and routed, report complete (run r16) | scripts/eco_check.py and sign-off's frozen check, r18; `make eco-planted`, r16 |
@@ -296,12 +296,13 @@ not signed off for hand-off and release 1.0 is not made:
   a burst closed while none is open. Lane 2's read address with bit 3
   inverted (18) misjudges its ring words by eight while a read is in
   flight, which matters only when the ring is nearly full. The request
-  window now keeps a lane that reads its ring far from a full ring, so the
-  ring-credit monitor no longer sees the fault, and the own target check
-  fails on this mutant only incidentally (lane 3 then got no two bursts
-  while behind, so its burst spacing went untested). A case that reads a
-  nearly full ring with a wide window (read latency near 250) is still
-  needed. Lane 3's freeze forced on whenever its record queue is full (25)
+  window keeps a lane that reads its ring at read latency 100 far from a
+  full ring, so the own target check has a last phase at read latency 250,
+  where the window covers the whole ring, with the record port stopped in
+  short spells so that each lane reads its ring back at the credit limit
+  (FIGURE ring_words_while_reading 253, commit 1fc2d3d). On this mutant
+  lane 2 then asks for bursts with 253 to 255 words held (14 ring-credit
+  faults) and its assertion on held words fails. Lane 3's freeze forced on whenever its record queue is full (25)
   only costs cycles, and the lane's decode-rate assertion fails in the four
   record-bound scans together. The descent's clock request forced on (99)
   changes no port (the gate only saves power). The own target check holds
