@@ -942,6 +942,17 @@ def full_leaves(head, count, begin, versions):
     return groups
 
 
+def full_leaf_tree(case, head, count, begin):
+    """Full leaves chained under level 1 nodes of fanout 16 and a level 2
+    root, as tree 0. Gives the first and the last key of each leaf."""
+    rng = case.random
+    groups = full_leaves(head, count, begin, Versions(rng, 8))
+    chain = make_chain(case, groups, rng, exact_high=True)
+    put_chain(case, chain)
+    case.roots[0] = (build_levels(case, chain.parent_items(), 2, rng, (16, 16)), 2)
+    return [key_value(group[0].key) for group in groups], [key_value(group[-1].key) for group in groups]
+
+
 def case_lane_rate():
     case = Case("lane_rate", 110)
     rng = case.random
@@ -965,27 +976,16 @@ def case_lane_rate():
 
 def case_lane_share():
     case = Case("lane_share", 112)
-    rng = case.random
-    versions = Versions(rng, 8)
 
     # 64 full leaves under four level 1 nodes
-    groups = full_leaves(0x50, 64, 10, versions)
-    chain = make_chain(case, groups, rng, exact_high=True)
-    put_chain(case, chain)
-    case.roots[0] = (build_levels(case, chain.parent_items(), 2, rng, (16, 16)), 2)
-
-    def first(leaf):
-        return key_value(groups[leaf][0].key)
-
-    def last(leaf):
-        return key_value(groups[leaf][-1].key)
+    first, last = full_leaf_tree(case, 0x50, 64, 10)
 
     # Scan 0 sees every entry, so the record port holds its lane. Scans 1 to
     # 3 see none and are bound by the fill port. Their start keys equal a
     # separator, so each lands one leaf left and skips it (42 headers).
-    case.scan(0, first(0), last(60), 20)
+    case.scan(0, first[0], last[60], 20)
     for start in (1, 3, 5):
-        case.scan(0, first(start), last(start + 40), 5)
+        case.scan(0, first[start], last[start + 40], 5)
 
     results = case.lines()[1]
     assert [len(result.records) for result in results] == [61 * 168, 0, 0, 0]
@@ -995,25 +995,14 @@ def case_lane_share():
 
 def case_lane_catchup():
     case = Case("lane_catchup", 113)
-    rng = case.random
-    versions = Versions(rng, 8)
-    groups = full_leaves(0x58, 64, 10, versions)
-    chain = make_chain(case, groups, rng, exact_high=True)
-    put_chain(case, chain)
-    case.roots[0] = (build_levels(case, chain.parent_items(), 2, rng, (16, 16)), 2)
-
-    def first(leaf):
-        return key_value(groups[leaf][0].key)
-
-    def last(leaf):
-        return key_value(groups[leaf][-1].key)
+    first, last = full_leaf_tree(case, 0x58, 64, 10)
 
     # Scan 0 sees every entry of leaves 20 to 43, so its lane's decode rate
     # bounds it. Scan 1 sees nothing in all 64 leaves and is still streaming
     # when scan 0 ends. Scan 0's start key equals a separator, so it also
     # reads the header of leaf 19.
-    case.scan(0, first(20), last(43), 20)
-    case.scan(0, first(0), last(63), 5)
+    case.scan(0, first[20], last[43], 20)
+    case.scan(0, first[0], last[63], 5)
 
     results = case.lines()[1]
     assert [len(result.records) for result in results] == [24 * 168, 0]
@@ -1023,17 +1012,12 @@ def case_lane_catchup():
 
 def case_lane_three():
     case = Case("lane_three", 114)
-    rng = case.random
-    versions = Versions(rng, 8)
-    groups = full_leaves(0x68, 48, 0, versions)
-    chain = make_chain(case, groups, rng, exact_high=True)
-    put_chain(case, chain)
-    case.roots[0] = (build_levels(case, chain.parent_items(), 2, rng, (16, 16)), 2)
+    first, last = full_leaf_tree(case, 0x68, 48, 0)
 
     # Two sets of three scans over 31 leaves each, every entry visible at
     # snapshot 0. The bench runs scans 0 to 2 and then scans 3 to 5.
     for start in (4, 8, 15, 5, 5, 8):
-        case.scan(0, key_value(groups[start][0].key), key_value(groups[start + 30][-1].key), 0)
+        case.scan(0, first[start], last[start + 30], 0)
 
     results = case.lines()[1]
     assert [len(result.records) for result in results] == [31 * 168] * 6
