@@ -109,6 +109,12 @@ and the check then fails on that survivor with 14 ring-credit faults and
 the lane's assertion on held words. The four-state run passes (20,552
 checks, 0 unknown).
 
+The sign-off bench builds the RTL without its assertions. A scratch build
+of the bench with Verilator's --assert passed every one of its twelve runs
+at four lanes and at three with no assertion failing, and so did the
+bench's random run on eight further seeds (3 to 10, cases written to a
+scratch copy by model/gen_cases.py) at both lane counts.
+
 Layout
 ======
 
