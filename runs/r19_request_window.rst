@@ -134,7 +134,33 @@ global route                overflow 0, 27.23% of tracks, 1,487,886 um
                             (0, 26.47%, 1,444,325); setup +30.4 ps, hold
                             +8.6 ps (+30.1, +5.7); 142,732 cells, 58%
                             (139,707, 57%); busiest tile 93%
+detailed route              markers after each pass: 54,132, 7,918,
+                            5,424, 238, 36, 23, 9 (2 h 32 min, peak
+                            47.7 GB, up to 12 GB in the swap file);
+                            r18: 53,043 to 0
+swap                        on the extracted routed wires: setup
+                            -14.1 ps, hold +2.2 ps (-18.6, -9.3); first
+                            round: 15 endpoints under 20 ps, 122 cells to
+                            SLVT, setup +21.5 ps
 ==========================  ===========================================
+
+The router stops after its seventh pass (flow/detail_route.tcl), where r18
+had reached no marker, and this time it left nine::
+
+  violation type: Metal Spacing        net:VDD net:net19578                 M6 (159.23, 97.86)
+  violation type: Metal Spacing        net:_008552_ net:VSS                 M3 (159.11, 103.12)
+  violation type: Metal Spacing        net:_016223_ net:VDD                 M3 (159.26, 103.43)
+  violation type: Metal Spacing        net:VDD net:net21476                 M4 (159.20, 103.42)
+  violation type: Metal Spacing        net:VSS net:clknet_6_55__leaf_g_lane\[1\].lane_clk   M2 (302.84, 77.77)
+  violation type: Lef58SpacingEndOfLine  net:_112522_ net:net20067          M2 (322.80, 111.15)
+  violation type: Lef58EolKeepOut (3)  net:_112522_ net:net20067            M2 (322.80, 111.15 to 111.17)
+
+(droute/drc.rpt, shortened). Four lie within 6 um of each other against
+the supply straps near x = 159 um, and the others are single spots. The flow
+goes on to the swap, hold and final stages with them, so the final database
+of this run would fail sign-off's routing and DRC checks. The markers must
+be mended on the routed database by a scripted stage, or the router given
+more passes, before sign-off.
 
 Global route took 41 minutes from the start of synthesis. Its congestion
 map (build/rse/groute/congestion.png, not committed) shows the same pattern
