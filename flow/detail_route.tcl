@@ -19,11 +19,12 @@ global_connect
 set_thread_count 14
 
 # The router reports its markers after every pass, so that the kinds of
-# violation that hold up convergence can be read while it runs. It stops after
-# pass 6 (seven passes, about two hours at 14 threads), so that the stage ends
-# within a working session. What it leaves stands in the marker report and in
-# sign-off's routing and DRC checks.
-detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 1 -droute_end_iter 6 -verbose 1
+# violation that hold up convergence can be read while it runs. The first
+# seven passes take about two and a half hours at 14 threads and the later
+# ones a few minutes each. It stops after pass 14, or earlier once no marker
+# is left. What it leaves stands in the marker report and in sign-off's
+# routing and DRC checks.
+detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 1 -droute_end_iter 14 -verbose 1
 
 # The kit has no antenna rules, so this finds nothing. It stays for a kit
 # update that brings them.
