@@ -23,8 +23,11 @@ behind its staging write first only while another lane has run dry, so a
 lane that shares the read port decodes one word per cycle again and catches
 up after a record-port stop (bench runs lane_catchup and lane_three). Its
 layout, run r19, was started from an empty build folder with the flow of
-c1d412e and the frozen outline, pins and macro placement, and has not
-finished (runs/r19_request_window.rst). Every layout, sign-off and ECO
+c1d412e and the frozen outline, pins and macro placement. Its global route
+had no overflow and +30.4 ps of setup, but its detailed route left nine
+markers after the router's seventh and last pass, so commit 38d415b lets
+the router go on to pass 14 and the route must be run again
+(runs/r19_request_window.rst). Every layout, sign-off and ECO
 figure below is still that of run r18, the layout of the previous RTL
 (commit 7c5cdc2, review table F3). Run r18 ran through the final stage, and
 then the kit-update ECO with the flow of 5b33799, which adds a step for
@@ -128,9 +131,13 @@ not signed off for hand-off and release 1.0 is not made:
 * The layout of the present RTL (commit c1d412e, run r19) has not
   finished, so the layout, sign-off, ECO and view figures above, the
   picture and doc/integration.rst are those of run r18 on the RTL of
-  7c5cdc2, and the committed views are r18's. Sign-off, the project's own
-  checks on the netlists, the kit-update ECO and its views must be run
-  again on r19's database.
+  7c5cdc2, and the committed views are r18's. r19's detailed route (flow of
+  c1d412e, seven passes) left nine markers, four of them metal spacing to
+  the supply straps near x = 159 um, and would fail sign-off's routing and
+  DRC checks. The route must be run again with the flow of 38d415b (up to
+  15 passes, about 2.5 hours or more), then the swap, hold and final
+  stages, the whole sign-off, the project's own checks on the netlists, the
+  kit-update ECO and its views.
 * Bench run lane_share measures the whole read bus only, so a fill unit
   that starved the held lane would pass it. The limit of one burst in 16
   cycles for a lane 64 words behind is held by the own target check (least
@@ -224,8 +231,8 @@ not signed off for hand-off and release 1.0 is not made:
 * The detailed router needs about 48 GB at this size, whatever the thread
   count, the fill or the number of nets it routes (run r08): 2 hours
   5 minutes at 14 threads in r15, peak resident set 46.7 GiB, 2 h 55 min
-  in r17 with up to 8 GB of it in the swap file, and 3 h 8 min in r18 at
-  12 threads (peak 47.8 GB, up to 12 GB in the swap file). This 48 GiB machine needs a swap
+  in r17 with up to 8 GB of it in the swap file, 3 h 8 min in r18 and
+  2 h 32 min in r19 (peak 47.8 and 47.7 GB, up to 12 GB in the swap file). This 48 GiB machine needs a swap
   file for it, which is made by hand (`fallocate -l 24G /var/swapfile &&
   chmod 600 /var/swapfile && mkswap /var/swapfile && swapon
   /var/swapfile`), and every stage that runs the router first checks for
