@@ -51,7 +51,9 @@ proc refresh {} {
 }
 
 # Worst hold path of each endpoint under the given slack (ps) at either
-# corner, by endpoint name: {slack path_end}
+# corner, by endpoint name: {slack instances}. The path's instances are
+# taken at once, because a path object kept across the timer's next search
+# or a change of the netlist may point to freed memory.
 proc short_paths {limit_ps} {
   set found [dict create]
   foreach corner {BC WC} {
@@ -61,7 +63,7 @@ proc short_paths {limit_ps} {
       if {$slack >= $limit_ps * 1e-12} continue
       set name [get_full_name [$path_end pin]]
       if {![dict exists $found $name] || $slack < [lindex [dict get $found $name] 0]} {
-        dict set found $name [list $slack $path_end]
+        dict set found $name [list $slack [path_instances $path_end]]
       }
     }
   }
@@ -228,7 +230,7 @@ puts "[dict size $short] endpoints under the hold margin of $hold_eco_margin_ps 
 # Twins on every buffer of the short paths, registers and the clock left alone
 array set old_master {}
 dict for {name entry} $short {
-  foreach inst [path_instances [lindex $entry 1]] {
+  foreach inst [lindex $entry 1] {
     set inst_name [$inst getName]
     if {[info exists old_master($inst_name)] || [[$inst getMaster] isSequential]} continue
     set clocked 0
