@@ -139,9 +139,17 @@ detailed route              markers after each pass: 54,132, 7,918,
                             47.7 GB, up to 12 GB in the swap file);
                             r18: 53,043 to 0
 swap                        on the extracted routed wires: setup
-                            -14.1 ps, hold +2.2 ps (-18.6, -9.3); first
-                            round: 15 endpoints under 20 ps, 122 cells to
-                            SLVT, setup +21.5 ps
+                            -14.1 ps, hold +2.2 ps (-18.6, -9.3); 15
+                            endpoints under 20 ps, 122 cells to SLVT for
+                            setup, 5 cells one flavour slower for hold,
+                            130 in all; setup +21.5 ps, hold +3.5 ps
+                            (+25.9, -1.6)
+hold                        crashed (signal 11); on a scratch folder with
+                            the script of a08ae02: 14 endpoints under the
+                            6 ps margin, 9 buffers replaced by their slower
+                            twins, the others refused where a via would
+                            not fit; setup +21.5 ps, hold +3.5 ps, 8
+                            endpoints still under 6 ps, none under 0
 ==========================  ===========================================
 
 The router stops after its seventh pass (flow/detail_route.tcl), where r18
@@ -158,9 +166,29 @@ had reached no marker, and this time it left nine::
 (droute/drc.rpt, shortened). Four lie within 6 um of each other against
 the supply straps near x = 159 um, and the others are single spots. The flow
 goes on to the swap, hold and final stages with them, so the final database
-of this run would fail sign-off's routing and DRC checks. The markers must
-be mended on the routed database by a scripted stage, or the router given
-more passes, before sign-off.
+of this run would fail sign-off's routing and DRC checks. The installed
+router has no way to go on from a routed database, and a route of the
+marker nets with every other net held left corner-spacing faults that the
+router does not check against held nets (run r10). Commit 38d415b therefore
+lets the router go on to pass 14 and stop once no marker is left. The
+passes had gone 238, 36, 23 and 9, so a few more should clear the nine, at
+a few minutes each, but the whole route must run again (about 2.5 hours).
+
+The hold stage stopped on a crash of the tool::
+
+  hold31217: a via of pin Y misses that pin of HB2xp67_ASAP7_75t_R
+  Signal 11 received
+
+right after it refused a twin, as it went on to the next endpoint's path.
+The stage kept the timer's path objects of every short endpoint while it
+searched again at the other corner and swapped cells, and such an object
+can point to freed memory after either. A copy of the script with prints
+after each step ran through on the same database, so the crash did not
+repeat. Commit a08ae02 takes each path's instances when the path is found;
+that script also ran through on a scratch folder, with the same nine twins
+as the copy. The crash did not repeat in two runs, so the cause is inferred
+from the script, not seen. The final stage, sign-off, the ECO and the views
+were not run on r19, because its route must be run again.
 
 Global route took 41 minutes from the start of synthesis. Its congestion
 map (build/rse/groute/congestion.png, not committed) shows the same pattern

@@ -239,3 +239,15 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - 139,707; ECO 291 resized
      - 19,556.9
      - r18_lane_share.rst
+   * - r19
+     - c1d412e (RTL, request window and dry-lane port sharing, and flow), from an empty build folder
+     - 4
+     - detailed route with 9 markers after its seventh pass, swap stage; the hold stage crashed (signal 11); not finished, the route to be run again with the flow of 38d415b
+     - +21.5 after the swap stage (+30.4 at global route, -14.1 routed before the swap stage)
+     - 0.0
+     - +3.5 after the swap stage (+8.6 at global route, +2.2 routed before the swap stage)
+     - 0 (27.23% of tracks)
+     - 9 (router's markers)
+     - 142,732 at global route
+     - n/a
+     - r19_request_window.rst

@@ -134,10 +134,13 @@ not signed off for hand-off and release 1.0 is not made:
   7c5cdc2, and the committed views are r18's. r19's detailed route (flow of
   c1d412e, seven passes) left nine markers, four of them metal spacing to
   the supply straps near x = 159 um, and would fail sign-off's routing and
-  DRC checks. The route must be run again with the flow of 38d415b (up to
-  15 passes, about 2.5 hours or more), then the swap, hold and final
-  stages, the whole sign-off, the project's own checks on the netlists, the
-  kit-update ECO and its views.
+  DRC checks. Its swap stage reached setup +21.5 ps and hold +3.5 ps on the
+  extracted wires, and its hold stage crashed (signal 11), most likely on a
+  path object that the script kept across the timer's searches (mended in
+  a08ae02, which ran through on a scratch copy). The route must be run
+  again with the flow of 38d415b (up to 15 passes, about 2.5 hours or
+  more), then the swap, hold and final stages, the whole sign-off, the
+  project's own checks on the netlists, the kit-update ECO and its views.
 * Bench run lane_share measures the whole read bus only, so a fill unit
   that starved the held lane would pass it. The limit of one burst in 16
   cycles for a lane 64 words behind is held by the own target check (least
