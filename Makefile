@@ -104,14 +104,22 @@ $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute.sum $(BUILD)/cts/$(DESIGN).odb
 $(BUILD)/groute/congestion.png: $(BUILD)/groute/$(DESIGN).odb scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(@D)/$(DESIGN).guide $@ $$(cat $(@D)/dbu) | tee $(@D)/congestion_map.log
 
-# The detailed router takes about 48 GB on this block, whatever the thread
-# count, the fill or the number of nets it routes (run r08), so the stages that
-# run it first check the free memory and swap.
+# Free memory and swap that the router needs, in GiB, checked before each
+# stage that runs it. The detailed route stage runs its passes that route
+# every net on wider clips (flow/detail_route.tcl), which keeps it near half
+# of the router's own need; run r20 gives its figures. Every other stage
+# that runs the router (the ECO's edit route when it has nets to route, the
+# ECO's cleanup route after one, the repair rounds and the cleanup route)
+# takes the router's own schedule, which needs about 48 GB on this block
+# whatever the thread count, the fill or the number of nets it routes (run
+# r08).
+DROUTE_GIB := 30
 ROUTER_GIB := 50
+export ROUTER_GIB
 
 $(BUILD)/droute/$(DESIGN).odb: $(BUILD)/droute.sum $(BUILD)/groute/$(DESIGN).odb
 	@mkdir -p $(@D) && rm -f $@
-	scripts/check_memory.sh $(ROUTER_GIB)
+	scripts/check_memory.sh $(DROUTE_GIB)
 	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/groute/$(DESIGN).odb $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(@D)/$(DESIGN).log
 
 # Ports buffered, and slew, setup and hold repaired on extracted parasitics.

@@ -13,18 +13,45 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# The router's first pass is most of the flow's time. Its memory hardly
-# depends on the thread count (37 GB at 8 threads and at 6, halfway through
-# that pass), so it takes 14 threads and must run alone.
+# The router's workers each keep their design-rule checker's data (every
+# shape within 2 um of the worker's box) until the last worker of their batch
+# is done, and a batch holds a quarter of the die: at the router's own clip
+# of 7 gcells (4 um) each worker checks four times its own area, and its
+# first pass took about 45 GB on this block, whatever the thread count. The
+# passes that route every net (the first three) therefore run on clips of 14
+# gcells, whose checker data is half as much; the first pass then peaked at
+# 23.8 GB (scratch run on r20's global route). The passes that repair
+# markers, which build workers only where markers lie, keep the router's clip
+# of 7. Each pass is one step of the router, with the costs, offsets and
+# ripup modes of the router's own schedule for passes 0 to 14 (shape cost 8,
+# marker cost 32). The router's own schedule would widen the repair clips
+# after congested passes from pass 8 on; these steps keep them at 7. The
+# route stops after pass 14, or earlier once no marker is left. What it
+# leaves stands in the marker report and in sign-off's routing and DRC
+# checks.
 set_thread_count 14
-
-# The router reports its markers after every pass, so that the kinds of
-# violation that hold up convergence can be read while it runs. The first
-# seven passes take about two and a half hours at 14 threads and the later
-# ones a few minutes each. It stops after pass 14, or earlier once no marker
-# is left. What it leaves stands in the marker report and in sign-off's
-# routing and DRC checks.
-detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 1 -droute_end_iter 14 -verbose 1
+set shape_cost 8
+set marker_cost 32
+set passes {}
+# size offset maze_iterations drc_cost marker_cost fixed_shape_cost decay ripup_mode follow_guide
+# (ripup mode 1 routes every net, 0 the nets of markers)
+foreach {offset marker} [list 0 0 -4 $shape_cost -10 $shape_cost] {
+  lappend passes [list 14 $offset 3 $shape_cost $marker $shape_cost 0.95 1 1]
+}
+foreach offset {0 -1 -2 -3 -4 -5 -6} {
+  lappend passes [list 7 $offset 8 $shape_cost $marker_cost [expr {2 * $shape_cost}] 0.95 0 0]
+}
+foreach offset {0 -1 -2 -3 -4} {
+  lappend passes [list 7 $offset 8 [expr {2 * $shape_cost}] $marker_cost [expr {3 * $shape_cost}] 0.95 0 0]
+}
+detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 1 -verbose 1 -single_step_dr
+foreach pass $passes {
+  drt::step_dr {*}$pass
+  set markers [detailed_route_num_drvs]
+  puts "route pass {$pass}: $markers markers"
+  if {$markers == 0} break
+}
+drt::step_end
 
 # The kit has no antenna rules, so this finds nothing. It stays for a kit
 # update that brings them.

@@ -37,13 +37,13 @@ $(KIT)/rcx_patterns.rules $(KIT)/layer_rc.tcl &: $(BUILD)/kit.sum
 	  --layer-rc $(KIT)/layer_rc.tcl | tee $(@D)/scale_rc.log
 
 # Banned cells replaced and the changed nets routed again. The stage writes
-# the first rows of the ECO report, and the count of nets that it routed.
+# the first rows of the ECO report, and the count of nets that it routed. It
+# checks the router's memory (ROUTER_GIB) only when it has nets to route.
 $(BUILD)/eco_edit/$(DESIGN).odb: $(BUILD)/eco_edit.sum $(BUILD)/final/$(DESIGN).odb $(KIT)/banned_cells.txt \
   $(KIT)/rcx_patterns.rules $(KIT)/layer_rc.tcl
 	@mkdir -p $(@D) && rm -f $@ $(@D)/eco_report.csv $(@D)/eco_summary.txt $(@D)/routed.spef $(@D)/routed_nets.txt
 	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb ECO_RULES=$(KIT)/rcx_patterns.rules \
 	  SPEF_OUT=$(@D)/routed.spef $(OPENROAD) flow/extract_db.tcl 2>&1 | tee $(@D)/extract.log
-	scripts/check_memory.sh $(ROUTER_GIB)
 	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb ECO_BANNED=$(KIT)/banned_cells.txt \
 	  ECO_LAYER_RC=$(KIT)/layer_rc.tcl ECO_RULES=$(KIT)/rcx_patterns.rules \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/$(DESIGN).log
@@ -143,7 +143,6 @@ eco-planted: $(BUILD)/final/$(DESIGN).odb $(KIT)/banned_cells.txt $(KIT)/rcx_pat
 	  $(OPENROAD) scripts/plant_banned.tcl 2>&1 | tee $(PLANTED)/copy/plant.log
 	STAGE_DIR=$(PLANTED)/edit STAGE_INPUT=$(PLANTED)/copy/$(DESIGN).odb ECO_RULES=$(KIT)/rcx_patterns.rules \
 	  SPEF_OUT=$(PLANTED)/edit/routed.spef $(OPENROAD) flow/extract_db.tcl 2>&1 | tee $(PLANTED)/edit/extract.log
-	scripts/check_memory.sh $(ROUTER_GIB)
 	STAGE_DIR=$(PLANTED)/edit STAGE_INPUT=$(PLANTED)/copy/$(DESIGN).odb ECO_BANNED=$(KIT)/banned_cells.txt \
 	  ECO_LAYER_RC=$(KIT)/layer_rc.tcl ECO_RULES=$(KIT)/rcx_patterns.rules \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PLANTED)/edit/$(DESIGN).log

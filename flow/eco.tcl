@@ -376,6 +376,11 @@ close $channel
 # The changed nets are routed again, and the fill goes back.
 if {$edits} {
   set touched [llength [eco_changed_nets]]
+  # The router's free memory and swap, checked only when there is a route
+  if {[catch {exec scripts/check_memory.sh $::env(ROUTER_GIB)} message]} {
+    error $message
+  }
+  puts $message
   eco_route $stage_dir 14 4 1
   source flow/fill.tcl
   filler_placement $fill_cells
