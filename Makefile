@@ -106,14 +106,14 @@ $(BUILD)/groute/congestion.png: $(BUILD)/groute/$(DESIGN).odb scripts/congestion
 
 # Free memory and swap that the router needs, in GiB, checked before each
 # stage that runs it. The detailed route stage runs its passes that route
-# every net on wider clips (flow/detail_route.tcl), which keeps it near half
-# of the router's own need; run r20 gives its figures. Every other stage
+# every net on wider clips (flow/detail_route.tcl), and peaked at 37.5 GiB
+# in run r20 (38,357 MB by the router's count). Every other stage
 # that runs the router (the ECO's edit route when it has nets to route, the
 # ECO's cleanup route after one, the repair rounds and the cleanup route)
 # takes the router's own schedule, which needs about 48 GB on this block
 # whatever the thread count, the fill or the number of nets it routes (run
 # r08).
-DROUTE_GIB := 30
+DROUTE_GIB := 40
 ROUTER_GIB := 50
 export ROUTER_GIB
 

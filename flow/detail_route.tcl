@@ -19,12 +19,13 @@ global_connect
 # of 7 gcells (4 um) each worker checks four times its own area, and its
 # first pass took about 45 GB on this block, whatever the thread count. The
 # passes that route every net (the first three) therefore run on clips of 14
-# gcells, whose checker data is half as much; the first pass then peaked at
-# 23.8 GB (scratch run on r20's global route). The passes that repair
+# gcells, whose checker data is half as much. The passes that repair
 # markers, which build workers only where markers lie, keep the router's clip
-# of 7. Each pass is one step of the router, with the costs, offsets and
-# ripup modes of the router's own schedule for passes 0 to 14 (shape cost 8,
-# marker cost 32). The router's own schedule would widen the repair clips
+# of 7. In run r20 the first three passes peaked at 31,975 MB by the
+# router's count, and the first repair pass, after 7,181 markers, at
+# 38,357 MB. Each pass is one step of the router, with the costs, offsets
+# and ripup modes of the router's own schedule for passes 0 to 14 (shape
+# cost 8, marker cost 32). The router's own schedule would widen the repair clips
 # after congested passes from pass 8 on; these steps keep them at 7. The
 # route stops after pass 14, or earlier once no marker is left. What it
 # leaves stands in the marker report and in sign-off's routing and DRC
