@@ -22,12 +22,14 @@ window of what it decodes in one round trip of the read bus, and lets a lane
 behind its staging write first only while another lane has run dry, so a
 lane that shares the read port decodes one word per cycle again and catches
 up after a record-port stop (bench runs lane_catchup and lane_three). Its
-layout, run r19, was started from an empty build folder with the flow of
-c1d412e and the frozen outline, pins and macro placement. Its global route
-had no overflow and +30.4 ps of setup, but its detailed route left nine
-markers after the router's seventh and last pass, so commit 38d415b lets
-the router go on to pass 14 and the route must be run again
-(runs/r19_request_window.rst). Every layout, sign-off and ECO
+layout, run r20, was built from an empty build folder on a machine of
+47 GiB with no swap, with the detailed route stage of commit f3e9295, which
+keeps the router within that memory (see Machine): global route with no
+overflow and +30.4 ps of setup, detailed route with no marker after pass 7,
+then setup +25.4 ps and hold +3.1 ps after the swap and hold stages, and
+the RAMs' clock lead now met (45.7 ps at least at FF), while core_clk's skew
+grew to 52.1 ps at SS and 42.3 ps at FF (runs/r20_router_memory.rst). Its
+sign-off, ECO and views had not finished when this was written. Every layout, sign-off and ECO
 figure below is still that of run r18, the layout of the previous RTL
 (commit 7c5cdc2, review table F3). Run r18 ran through the final stage, and
 then the kit-update ECO with the flow of 5b33799, which adds a step for
@@ -128,19 +130,13 @@ post-ECO block of run r18.
 Open (signoff/pending holds the clock skew and RAM lead rows); the block is
 not signed off for hand-off and release 1.0 is not made:
 
-* The layout of the present RTL (commit c1d412e, run r19) has not
-  finished, so the layout, sign-off, ECO and view figures above, the
-  picture and doc/integration.rst are those of run r18 on the RTL of
-  7c5cdc2, and the committed views are r18's. r19's detailed route (flow of
-  c1d412e, seven passes) left nine markers, four of them metal spacing to
-  the supply straps near x = 159 um, and would fail sign-off's routing and
-  DRC checks. Its swap stage reached setup +21.5 ps and hold +3.5 ps on the
-  extracted wires, and its hold stage crashed (signal 11), most likely on a
-  path object that the script kept across the timer's searches (mended in
-  a08ae02, which ran through on a scratch copy). The route must be run
-  again with the flow of 38d415b (up to 15 passes, about 2.5 hours or
-  more), then the swap, hold and final stages, the whole sign-off, the
-  project's own checks on the netlists, the kit-update ECO and its views.
+* The layout of the present RTL (commit c1d412e) is run r20, routed
+  with no marker; its sign-off run, the project's own checks on its
+  netlists, the kit-update ECO and its views had not finished when this was
+  written, so the sign-off, ECO and view figures above, the picture and
+  doc/integration.rst are still those of run r18 on the RTL of 7c5cdc2, and
+  the committed views are r18's. r20's clock report misses the skew budget
+  by more than r18's (52.1 ps at SS, 42.3 ps at FF).
 * Bench run lane_share measures the whole read bus only, so a fill unit
   that starved the held lane would pass it. The limit of one burst in 16
   cycles for a lane 64 words behind is held by the own target check (least
@@ -231,17 +227,19 @@ not signed off for hand-off and release 1.0 is not made:
   swap stage, equivalence check or sign-off; its setup under the raised
   capacitance read -12.0 ps before any swap. The split table is held to the
   kit's Liberty functions by scripts/check_eco_split.py (`make ci`).
-* The detailed router needs about 48 GB at this size, whatever the thread
-  count, the fill or the number of nets it routes (run r08): 2 hours
-  5 minutes at 14 threads in r15, peak resident set 46.7 GiB, 2 h 55 min
-  in r17 with up to 8 GB of it in the swap file, 3 h 8 min in r18 and
-  2 h 32 min in r19 (peak 47.8 and 47.7 GB, up to 12 GB in the swap file). This 48 GiB machine needs a swap
-  file for it, which is made by hand (`fallocate -l 24G /var/swapfile &&
-  chmod 600 /var/swapfile && mkswap /var/swapfile && swapon
-  /var/swapfile`), and every stage that runs the router first checks for
-  50 GiB of free memory and swap (scripts/check_memory.sh) and stops with a
-  plain message otherwise. What drives the router's memory was not found.
-  The swap stages peak at 19.7 GiB (33.9 GiB with the clock balance).
+* The router's own schedule needs about 48 GB at this size, whatever the
+  thread count, the fill or the number of nets it routes (runs r08 to r19;
+  peak 47.7 GB in r19 with a swap file). Its workers keep their checker
+  data until the end of their batch, a quarter of the die (read in the
+  router's source, run r20). The detailed route stage therefore runs the
+  three passes that route every net on clips of 14 gcells instead of the
+  router's 7; in run r20 the route peaked at 38,357 MB by the router's count, and no swap file is
+  needed for `make signoff` (see Machine). The passes that repair markers
+  keep the router's clip of 7, but not its widening of that clip after a
+  congested pass from pass 8 on. The stages outside `make signoff` that
+  run the router with its own schedule (the repair rounds and cleanup route,
+  and the ECO's edit and cleanup routes when there are banned cells, as in
+  `make eco-planted`) still need 50 GiB and a swap file on a 48 GiB machine.
 * The ECO's register step (flow/eco_slew.tcl) moved u_fill.second_beat to
   SLVT, whose net of eight pins reached 326.4 ps against 320 under the
   raised capacitance. A register's flavour changes its clock pin's load a
@@ -361,6 +359,20 @@ Tools needed: the machine's `signoff` command (the project's sign-off), Yosys
 with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and GNU
 make, with the ASAP7 platform of OpenROAD-flow-scripts at
 `$FLOW_HOME/platforms/asap7`.
+
+### Machine
+
+`make signoff` ran from an empty build folder on a machine of 15 cores and
+47 GiB with no swap (run r20): the detailed router peaked at 38,357 MB by its
+own count (37.4 GiB resident), with 9 GiB of the machine still free. The
+sign-off part of that run had not finished when this was written. Each stage that runs the router first checks its
+free memory and swap (scripts/check_memory.sh, stopping with a plain
+message): 30 GiB for the detailed route stage (DROUTE_GIB), 50 GiB for the
+stages that run the router with its own schedule (ROUTER_GIB), which are
+outside `make signoff` or run only when the ECO has banned cells to
+replace. For those on a 48 GiB machine, add a swap file by hand
+(`fallocate -l 24G /var/swapfile && chmod 600 /var/swapfile && mkswap
+/var/swapfile && swapon /var/swapfile`) and stop other runs.
 
 ## Layout of the repository
 
