@@ -251,3 +251,15 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - 142,732 at global route
      - n/a
      - r19_request_window.rst
+   * - r20
+     - f3e9295 (RTL c1d412e)
+     - 4
+     - final (sign-off running when recorded)
+     - +25.4 after the hold stage
+     - 0.0
+     - +3.1 after the hold stage
+     - 0 (27.23% of tracks)
+     - 0 (router's markers)
+     - 142,732 at global route
+     - 34,070 (final, with fill)
+     - r20_router_memory.rst
