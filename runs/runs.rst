@@ -261,5 +261,5 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - 0 (27.23% of tracks)
      - 0 (router's markers)
      - 142,732 at global route
-     - 34,070 (final, with fill)
+     - n/a (the final report gives 34,070 with the macros)
      - r20_router_memory.rst
