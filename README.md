@@ -29,7 +29,10 @@ overflow and +30.4 ps of setup, detailed route with no marker after pass 7,
 then setup +25.4 ps and hold +3.1 ps after the swap and hold stages, and
 the RAMs' clock lead now met (45.7 ps at least at FF), while core_clk's skew
 grew to 52.1 ps at SS and 42.3 ps at FF (runs/r20_router_memory.rst). Its
-sign-off, ECO and views had not finished when this was written. Every layout, sign-off and ECO
+sign-off run had not finished when this was written; it had failed
+electrical (80 pins over the 320 ps slew limit at SS, worst 407.5 ps) and
+passed slack, equivalence, LVS, IR drop and gate-level simulation among
+others, and the ECO and views had not reported. Every layout, sign-off and ECO
 figure below is still that of run r18, the layout of the previous RTL
 (commit 7c5cdc2, review table F3). Run r18 ran through the final stage, and
 then the kit-update ECO with the flow of 5b33799, which adds a step for
@@ -133,7 +136,9 @@ not signed off for hand-off and release 1.0 is not made:
 * The layout of the present RTL (commit c1d412e) is run r20, routed
   with no marker; its sign-off run, the project's own checks on its
   netlists, the kit-update ECO and its views had not finished when this was
-  written, so the sign-off, ECO and view figures above, the picture and
+  written (its electrical check failed on 80 pins over the slew limit
+  at SS and 104 at FF, left by the swap stage's slew repair, not looked
+  into), so the sign-off, ECO and view figures above, the picture and
   doc/integration.rst are still those of run r18 on the RTL of 7c5cdc2, and
   the committed views are r18's. r20's clock report misses the skew budget
   by more than r18's (52.1 ps at SS, 42.3 ps at FF).
