@@ -59,15 +59,22 @@ read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-# Slew is repaired with a 20% margin: on r06's extraction 40 pins at SS were
-# up to 12% over the limit that the estimate had met.
-repair_design -slew_margin 20 -max_utilization [expr {100 * $max_utilization}]
-
-# The reset bypass nets are constant in function, so the repair above skips
-# them, but in shift scan_mode drives them. Repair them with scan_mode free.
-unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 20 -max_utilization [expr {100 * $max_utilization}]
-set_case_analysis 0 [get_ports scan_mode]
+# Slew is repaired with a 30% margin, and fanout and wire length to the
+# flow's limits (flow/settings.tcl). The routed wires of run r20 gave the pins
+# that this stage's estimate had over the limit up to 14% more slew than that
+# estimate, and the kit update raises the capacitance of M1 to M3 by 10%. The
+# reset bypass nets are constant in function, so a repair in the functional
+# mode skips them, but in shift scan_mode drives them: a second repair takes
+# them with scan_mode free.
+set slew_margin_pct 30
+proc repair_slew {} {
+  set_max_fanout $::repair_max_fanout [current_design]
+  repair_design -slew_margin $::slew_margin_pct -max_wire_length $::repair_max_wire_um -max_utilization [expr {100 * $::max_utilization}]
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin $::slew_margin_pct -max_wire_length $::repair_max_wire_um -max_utilization [expr {100 * $::max_utilization}]
+  set_case_analysis 0 [get_ports scan_mode]
+}
+repair_slew
 
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization [expr {100 * $max_utilization}] -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {100 * $max_utilization}]
@@ -87,6 +94,27 @@ global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $stage_dir/overflow_repair.rpt
+
+# Slew once more, last, on the routes as they are now. The timing repairs and
+# the legalising above resize and move cells after the first slew repair, and
+# no later stage adds a buffer: the swap stage after routing changes only a
+# driver's flavour, which sharpens the driver's own edge but not the slope
+# that a long resistive wire adds to it on the way to far loads.
+# Legalising can move a new buffer away from its loads, so while pins remain
+# over the limit on the new routes the repair runs again, three times at most.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  set over [sta::max_slew_violation_count]
+  puts "last slew repair, round $round: $over pins over the limit"
+  if {$round > 1 && $over == 0} {
+    break
+  }
+  repair_slew
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $stage_dir/overflow_repair.rpt
+}
 
 # The kit has no antenna rules, so this finds nothing to do. It stays for a
 # kit update that brings them.

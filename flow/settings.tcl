@@ -117,3 +117,16 @@ set clock_wire_layer M5
 set setup_margin_ps 30
 set hold_margin_ps 10
 set max_utilization 0.70
+# Loads per net that the repairs before routing leave, as a flow limit only
+# (the constraints set none). A buffer with many loads spread over tens of
+# microns is routed on M2 and M3 with a via pair at nearly every load, and
+# the estimates before routing miss most of that wire's resistance: on run
+# r20's extracted wires, nets of 42, 94 and 96 loads reached 337 to 425 ps at
+# their far pins from drivers whose own edges were 29 to 101 ps, where the
+# placement estimate had given them 87 to 169 ps. No stage after routing can
+# add the buffer that such a pin needs.
+set repair_max_fanout 24
+# Longest wire that the repairs before routing leave, in microns. Routes
+# detour: on run r20 a port buffer's net of 109 um between its pins was
+# routed over 171 um and reached 330 ps at its load.
+set repair_max_wire_um 100

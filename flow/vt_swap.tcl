@@ -197,7 +197,10 @@ foreach name [array names swap_reason] {
 puts "$to_slvt cells swapped to SLVT for setup, [array size barred] left for hold"
 
 # Slew: the driver of each pin over the limit goes to SLVT, whose stronger
-# drive sharpens the edge on the same wire.
+# drive sharpens the edge on the same wire. That does not mend a pin whose
+# slope comes from a long resistive wire rather than from its driver; such
+# a pin needs a buffer, which only the stages before routing add, and the
+# global route stage repairs slew last, with a margin for the routed wires.
 proc slew_violators {} {
   set file $::stage_dir/slew_violators.rpt
   report_check_types -max_slew -violators > $file
