@@ -79,21 +79,23 @@ repair_slew
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization [expr {100 * $max_utilization}] -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {100 * $max_utilization}]
 
-# Legal rows again, and the moved nets rerouted
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $stage_dir/overflow_repair.rpt
+# Legal rows again, and the whole block routed again. The router's
+# incremental mode, which routes only the moved and new nets, ran for more
+# than 50 minutes without finishing after 3,956 repair buffers (run r21's
+# first attempt); a new route of every net takes about 5 minutes.
+proc legalise_and_route {} {
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_iterations 50 -congestion_report_file $::stage_dir/overflow_repair.rpt
+}
+legalise_and_route
 
 # Legalizing and rerouting cost the first trial 13 ps of setup and 9 ps of
 # hold, so the repair runs once more on the new routes.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization [expr {100 * $max_utilization}] -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {100 * $max_utilization}]
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $stage_dir/overflow_repair.rpt
+legalise_and_route
 
 # Slew once more, last, on the routes as they are now. The timing repairs and
 # the legalising above resize and move cells after the first slew repair, and
@@ -110,10 +112,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   repair_slew
-  global_route -start_incremental
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $stage_dir/overflow_repair.rpt
+  legalise_and_route
 }
 
 # The kit has no antenna rules, so this finds nothing to do. It stays for a
