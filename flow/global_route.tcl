@@ -79,13 +79,18 @@ repair_slew
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization [expr {100 * $max_utilization}] -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {100 * $max_utilization}]
 
-# Legal rows again, and the whole block routed again. The router's
-# incremental mode, which routes only the moved and new nets, ran for more
-# than 50 minutes without finishing after 3,956 repair buffers (run r21's
-# first attempt); a new route of every net takes about 5 minutes.
+# Legal rows again, and the whole block routed again. The router asks the
+# timer for each net's slack while it routes; with the parasitics taken from
+# a global route that the moved cells have broken, each answer sets the
+# timer searching again, and both the router's incremental mode (run r21)
+# and a new route (run r22) were still routing after 16 and 50 minutes. The
+# parasitics are therefore estimated from the placement first, as for the
+# stage's first route (about 5 minutes), and the callers estimate them from
+# the new route afterwards.
 proc legalise_and_route {} {
   detailed_placement
   check_placement -verbose
+  estimate_parasitics -placement
   global_route -congestion_iterations 50 -congestion_report_file $::stage_dir/overflow_repair.rpt
 }
 legalise_and_route
