@@ -143,14 +143,13 @@ Sign-off
 
 The sign-off part of ``make signoff`` (the frozen design's own checks,
 clock report and sign-off run beside the kit-update ECO and its checks and
-sign-off run, 7 cores each) was still running when this record was last
-committed. ``make clock-report`` failed as the clock report above says
+sign-off run, 7 cores each) was ended unfinished by the session's stop. ``make clock-report`` failed as the clock report above says
 (skew 52.1 ps at SS and 42.3 ps at FF, port registers 35.7 ps at SS). The
 frozen design's sign-off run had reported, after 1,181 s: PASS for size,
 design, placement, structure, bench, grid, coverage, crossings, equiv, lvs,
 macros, parasitics, corners, power, slack, ir and gatesim, and FAIL for
 electrical, with 80 pins over the 320 ps slew limit at SS and TT and 104 at
 FF in both modes (worst g_lane[2].u_lane.cell_12715/B, 407.5 ps at SS and
-425.1 ps at FF). The swap stage's slew repair left these; why is not looked
-into. The routing, DRC and clock checks, the ECO and its views had not
-reported. This run is not signed off.
+425.1 ps at FF). The swap stage's slew repair left these; why is in
+r21_slew_repair.rst. The routing, DRC and clock checks, the ECO and its
+views had not reported. This run is not signed off.

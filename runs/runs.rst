@@ -263,3 +263,27 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - 142,732 at global route
      - n/a (the final report gives 34,070 with the macros)
      - r20_router_memory.rst
+   * - r21
+     - 6d4a5b7 (RTL c1d412e), from an empty build folder
+     - 4
+     - global route, stopped in its incremental route after the hold repair (more than 50 minutes)
+     - +11.8 after the global route stage's first setup repair (+23.3 after placement, +4.9 after the tree)
+     - n/a
+     - +9.0 after the tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r21_slew_repair.rst
+   * - r22
+     - 624b88f (RTL c1d412e), from an empty build folder
+     - 4
+     - global route, ended by the session's stop in the hold repair (continued at 9a0a69a from the tree stage)
+     - +11.8 after the global route stage's first setup repair, as r21
+     - n/a
+     - +9.0 after the tree, as r21
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r21_slew_repair.rst

@@ -22,17 +22,24 @@ window of what it decodes in one round trip of the read bus, and lets a lane
 behind its staging write first only while another lane has run dry, so a
 lane that shares the read port decodes one word per cycle again and catches
 up after a record-port stop (bench runs lane_catchup and lane_three). Its
-layout, run r20, was built from an empty build folder on a machine of
+first layout, run r20, was built from an empty build folder on a machine of
 47 GiB with no swap, with the detailed route stage of commit f3e9295, which
-keeps the router within that memory (see Machine): global route with no
-overflow and +30.4 ps of setup, detailed route with no marker after pass 7,
-then setup +25.4 ps and hold +3.1 ps after the swap and hold stages, and
-the RAMs' clock lead now met (45.7 ps at least at FF), while core_clk's skew
-grew to 52.1 ps at SS and 42.3 ps at FF (runs/r20_router_memory.rst). Its
-sign-off run had not finished when this was written; it had failed
-electrical (80 pins over the 320 ps slew limit at SS, worst 407.5 ps) and
-passed slack, equivalence, LVS, IR drop and gate-level simulation among
-others, and the ECO and views had not reported. Every layout, sign-off and ECO
+keeps the router within that memory (see Machine): detailed route with no
+marker after pass 7, setup +25.4 ps and hold +3.1 ps after the swap and
+hold stages, the RAMs' clock lead met (45.7 ps at least at FF), core_clk's
+skew 52.1 ps at SS and 42.3 ps at FF (runs/r20_router_memory.rst). Its
+sign-off run failed electrical: 80 pins over the 320 ps slew limit at SS
+(worst 407.5 ps), on three buffers of 42 to 96 loads and one port buffer's
+net of 109 um, whose slope comes from the routed wire. The swap stage can
+only strengthen a driver, and the estimates before routing had put those
+pins at 87 to 224 ps (runs/r21_slew_repair.rst). The flow now keeps nets to
+24 loads and 100 um of wire before routing and repairs slew last at global
+route with a 30% margin (commit 6d4a5b7), and after each legalising at
+global route routes every net again on placement parasitics (commits
+624b88f and 9a0a69a). Run r22, `make signoff` from an empty build folder
+at 624b88f and continued at 9a0a69a from the tree stage, was in its
+global route stage when the session stopped, so no routed block of this
+flow exists yet. Every layout, sign-off and ECO
 figure below is still that of run r18, the layout of the previous RTL
 (commit 7c5cdc2, review table F3). Run r18 ran through the final stage, and
 then the kit-update ECO with the flow of 5b33799, which adds a step for
@@ -133,15 +140,17 @@ post-ECO block of run r18.
 Open (signoff/pending holds the clock skew and RAM lead rows); the block is
 not signed off for hand-off and release 1.0 is not made:
 
-* The layout of the present RTL (commit c1d412e) is run r20, routed
-  with no marker; its sign-off run, the project's own checks on its
-  netlists, the kit-update ECO and its views had not finished when this was
-  written (its electrical check failed on 80 pins over the slew limit
-  at SS and 104 at FF, left by the swap stage's slew repair, not looked
-  into), so the sign-off, ECO and view figures above, the picture and
-  doc/integration.rst are still those of run r18 on the RTL of 7c5cdc2, and
-  the committed views are r18's. r20's clock report misses the skew budget
-  by more than r18's (52.1 ps at SS, 42.3 ps at FF).
+* The layout of the present RTL (commit c1d412e) has no sign-off yet.
+  Run r20 routed with no marker and failed sign-off's electrical check on
+  80 pins over the slew limit at SS and 104 at FF; its sign-off run was
+  ended unfinished by a session stop, and its routing, DRC and clock
+  checks, ECO and views did not report. The flow's mend (runs/r21_slew_repair.rst)
+  has not yet been seen on a routed block: run r22 stopped in its global
+  route stage. The sign-off, ECO and
+  view figures above, the picture and doc/integration.rst are still those
+  of run r18 on the RTL of 7c5cdc2, and the committed views are r18's.
+  r20's clock report misses the skew budget by more than r18's (52.1 ps at
+  SS, 42.3 ps at FF).
 * Bench run lane_share measures the whole read bus only, so a fill unit
   that starved the held lane would pass it. The limit of one burst in 16
   cycles for a lane 64 words behind is held by the own target check (least
@@ -369,10 +378,11 @@ make, with the ASAP7 platform of OpenROAD-flow-scripts at
 
 `make signoff` ran from an empty build folder on a machine of 15 cores and
 47 GiB with no swap (run r20): the detailed router peaked at 38,357 MB by its
-own count (37.4 GiB resident), with 9 GiB of the machine still free. The
-sign-off part of that run had not finished when this was written. Each stage that runs the router first checks its
+own count (37.4 GiB resident), with 9 GiB of the machine still free; the
+sign-off part of that run was ended unfinished by a session stop. Each
+stage that runs the router first checks its
 free memory and swap (scripts/check_memory.sh, stopping with a plain
-message): 30 GiB for the detailed route stage (DROUTE_GIB), 50 GiB for the
+message): 40 GiB for the detailed route stage (DROUTE_GIB), 50 GiB for the
 stages that run the router with its own schedule (ROUTER_GIB), which are
 outside `make signoff` or run only when the ECO has banned cells to
 replace. For those on a 48 GiB machine, add a swap file by hand
