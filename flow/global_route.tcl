@@ -59,47 +59,89 @@ read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-# Slew is repaired with a 30% margin, and fanout and wire length to the
-# flow's limits (flow/settings.tcl). The routed wires of run r20 gave the pins
-# that this stage's estimate had over the limit up to 14% more slew than that
-# estimate, and the kit update raises the capacitance of M1 to M3 by 10%. The
-# reset bypass nets are constant in function, so a repair in the functional
-# mode skips them, but in shift scan_mode drives them: a second repair takes
-# them with scan_mode free.
+# Slew is repaired with a 30% margin, and fanout to the flow's limit
+# (flow/settings.tcl). The routed wires of run r20 gave the pins that this
+# stage's estimate had over the limit up to 14% more slew than that
+# estimate, and the kit update raises the capacitance of M1 to M3 by 10%.
+# Wire length is left to the placement stage's repair, which holds every
+# net to the flow's limit on the placement estimate: here, on the routes'
+# detours, the same limit found 721 more wires in run r21 and its repair
+# took 17 minutes. The reset bypass nets are constant in function, so a
+# repair in the functional mode skips them, but in shift scan_mode drives
+# them: a second repair takes them with scan_mode free.
 set slew_margin_pct 30
+proc stage_time {what} {
+  puts "global route stage: $what at [clock format [clock seconds] -format %H:%M:%S]"
+}
 proc repair_slew {} {
+  stage_time "slew repair"
   set_max_fanout $::repair_max_fanout [current_design]
-  repair_design -slew_margin $::slew_margin_pct -max_wire_length $::repair_max_wire_um -max_utilization [expr {100 * $::max_utilization}]
+  repair_design -slew_margin $::slew_margin_pct -max_utilization [expr {100 * $::max_utilization}]
   unset_case_analysis [get_ports scan_mode]
-  repair_design -slew_margin $::slew_margin_pct -max_wire_length $::repair_max_wire_um -max_utilization [expr {100 * $::max_utilization}]
+  repair_design -slew_margin $::slew_margin_pct -max_utilization [expr {100 * $::max_utilization}]
   set_case_analysis 0 [get_ports scan_mode]
 }
-repair_slew
 
-repair_timing -setup -setup_margin $setup_margin_ps -max_utilization [expr {100 * $max_utilization}] -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {100 * $max_utilization}]
+# Hold before its repair: how many endpoints lie under the margin, and how
+# many of them are RAM pins, which the tree clocks ahead of their registers.
+proc report_hold_endpoints {} {
+  set under 0
+  set ram 0
+  foreach pin [sta::endpoints] {
+    if {[get_property $pin slack_min] < $::hold_margin_ps} {
+      incr under
+      set name [get_full_name $pin]
+      set slash [string last / $name]
+      if {$slash > 0} {
+        set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] eq $::ram_cell} {
+          incr ram
+        }
+      }
+    }
+  }
+  puts "hold endpoints under the margin: $under, of which at RAM pins: $ram"
+}
 
-# Legal rows again, and the whole block routed again. The router asks the
-# timer for each net's slack while it routes; with the parasitics taken from
-# a global route that the moved cells have broken, each answer sets the
-# timer searching again, and both the router's incremental mode (run r21)
-# and a new route (run r22) were still routing after 16 and 50 minutes. The
-# parasitics are therefore estimated from the placement first, as for the
-# stage's first route (about 5 minutes), and the callers estimate them from
-# the new route afterwards.
+proc repair_setup_hold {} {
+  stage_time "setup repair"
+  repair_timing -setup -setup_margin $::setup_margin_ps -max_utilization [expr {100 * $::max_utilization}] -repair_tns 100
+  report_worst_slack -min -digits 1
+  report_hold_endpoints
+  report_checks -path_delay min -corner BC -group_path_count 3 -digits 1
+  stage_time "hold repair"
+  repair_timing -hold -hold_margin $::hold_margin_ps -max_utilization [expr {100 * $::max_utilization}]
+}
+
+# Legal rows again, and the nets that the repairs and the legalising touched
+# routed again in the router's incremental mode. The router asks the timer
+# for net slacks while it routes; with the parasitics taken from a global
+# route that the moved cells have broken, each answer set the timer
+# searching again (run r22, gdb). The parasitics are therefore estimated
+# from the placement while it routes, and the callers estimate them from the
+# new routes afterwards. A new route of every net after the repairs had not
+# finished after 18 minutes in run r22, so only the touched nets are routed
+# again; the router keeps at most 30 rounds of congestion repair and then
+# leaves what overflow remains in the overflow report, where the detailed
+# route's markers will show it.
 proc legalise_and_route {} {
+  stage_time "legalising and incremental route"
+  global_route -start_incremental
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
-  global_route -congestion_iterations 50 -congestion_report_file $::stage_dir/overflow_repair.rpt
+  global_route -end_incremental -congestion_iterations 30 -allow_congestion -congestion_report_file $::stage_dir/overflow_repair.rpt
+  stage_time "incremental route done"
 }
+
+repair_slew
+repair_setup_hold
 legalise_and_route
 
 # Legalizing and rerouting cost the first trial 13 ps of setup and 9 ps of
 # hold, so the repair runs once more on the new routes.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_ps -max_utilization [expr {100 * $max_utilization}] -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {100 * $max_utilization}]
+repair_setup_hold
 legalise_and_route
 
 # Slew once more, last, on the routes as they are now. The timing repairs and
