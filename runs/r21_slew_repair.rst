@@ -122,14 +122,20 @@ signoff`` with the same settings was started again at 21:04 in the same
 build folder: it kept the databases up to the tree stage and ran again
 from the global route stage.
 
-The session's stop ended the run in the global route stage, in its hold
-repair, which had started at about 21:33 with the same 1,346 endpoints as
-before. No database of r22 after the tree stage exists, so nothing of the
-change has been seen on a routed block yet: whether the slew repair at
-global route leaves pins over the limit, and what the routed wires give,
-are open. ``make signoff`` with the same settings in the same checkout and
-build folder (kept under /var/cache on this machine, outside the
-repository) goes on from the global route stage.
+At 9a0a69a the global route stage gave the same repairs again (the
+first slew repair, the setup repair to +11.8 ps, 2,690 hold buffers, done
+at about 22:20). The new route of every net after the legalising then ran
+in the router's maze stage; stack samples with gdb no longer showed the
+timer, but the route had not finished after about 18 minutes (the stage's
+first route of the same block took 6 min 46 s), and the session's stop
+ended the run there. So 9a0a69a removes the stall in the timer, but a new
+route after these repairs was not seen to finish, and the global route
+stage has not completed on this flow. No database of r22 after the tree
+stage exists: whether the slew repair at global route leaves pins over the
+limit, and what the routed wires give, are open. ``make signoff`` with the
+same settings in the same checkout and build folder (kept under /var/cache
+on this machine, outside the repository) goes on from the global route
+stage.
 
 From the start to the global route stage r21 took about 25 minutes and
 r22 about 35 (read from the make output while the runs went). The global

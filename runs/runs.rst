@@ -278,7 +278,7 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
    * - r22
      - 624b88f (RTL c1d412e), from an empty build folder
      - 4
-     - global route, ended by the session's stop in the hold repair (continued at 9a0a69a from the tree stage)
+     - global route, ended by the session's stop in the new route after the hold repair, unfinished after about 18 minutes (continued at 9a0a69a from the tree stage)
      - +11.8 after the global route stage's first setup repair, as r21
      - n/a
      - +9.0 after the tree, as r21

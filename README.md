@@ -38,8 +38,9 @@ route with a 30% margin (commit 6d4a5b7), and after each legalising at
 global route routes every net again on placement parasitics (commits
 624b88f and 9a0a69a). Run r22, `make signoff` from an empty build folder
 at 624b88f and continued at 9a0a69a from the tree stage, was in its
-global route stage when the session stopped, so no routed block of this
-flow exists yet. Every layout, sign-off and ECO
+global route stage when the session stopped (its new route after the hold
+repair had not finished after about 18 minutes), so no routed block of
+this flow exists yet. Every layout, sign-off and ECO
 figure below is still that of run r18, the layout of the previous RTL
 (commit 7c5cdc2, review table F3). Run r18 ran through the final stage, and
 then the kit-update ECO with the flow of 5b33799, which adds a step for
@@ -146,7 +147,8 @@ not signed off for hand-off and release 1.0 is not made:
   ended unfinished by a session stop, and its routing, DRC and clock
   checks, ECO and views did not report. The flow's mend (runs/r21_slew_repair.rst)
   has not yet been seen on a routed block: run r22 stopped in its global
-  route stage. The sign-off, ECO and
+  route stage, in the new route after the hold repair, which had not
+  finished after about 18 minutes. The sign-off, ECO and
   view figures above, the picture and doc/integration.rst are still those
   of run r18 on the RTL of 7c5cdc2, and the committed views are r18's.
   r20's clock report misses the skew budget by more than r18's (52.1 ps at
