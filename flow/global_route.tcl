@@ -134,6 +134,7 @@ proc legalise_and_route {} {
   stage_time "incremental route done"
 }
 
+report_hold_endpoints
 repair_slew
 repair_setup_hold
 legalise_and_route
