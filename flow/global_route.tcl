@@ -63,12 +63,13 @@ report_tns -digits 1
 # (flow/settings.tcl). The routed wires of run r20 gave the pins that this
 # stage's estimate had over the limit up to 14% more slew than that
 # estimate, and the kit update raises the capacitance of M1 to M3 by 10%.
-# Wire length is left to the placement stage's repair, which holds every
-# net to the flow's limit on the placement estimate: here, on the routes'
-# detours, the same limit found 721 more wires in run r21 and its repair
-# took 17 minutes. The reset bypass nets are constant in function, so a
-# repair in the functional mode skips them, but in shift scan_mode drives
-# them: a second repair takes them with scan_mode free.
+# No wire length limit is set: a limit of 100 um, before routing and here,
+# split 2,075 nets in run r21, and on the first route of run r23 it gave
+# 1.3 times the negative setup slack and 1.7 times the hold endpoints of
+# the same placement repair without it (scratch run).
+# The reset bypass nets are constant in function, so a repair in the
+# functional mode skips them, but in shift scan_mode drives them: a second
+# repair takes them with scan_mode free.
 set slew_margin_pct 30
 proc stage_time {what} {
   puts "global route stage: $what at [clock format [clock seconds] -format %H:%M:%S]"
@@ -119,18 +120,17 @@ proc repair_setup_hold {} {
 # route that the moved cells have broken, each answer set the timer
 # searching again (run r22, gdb). The parasitics are therefore estimated
 # from the placement while it routes, and the callers estimate them from the
-# new routes afterwards. A new route of every net after the repairs had not
-# finished after 18 minutes in run r22, so only the touched nets are routed
-# again; the router keeps at most 30 rounds of congestion repair and then
-# leaves what overflow remains in the overflow report, where the detailed
-# route's markers will show it.
+# new routes afterwards. The route must end with no overflow: once a route
+# leaves some, every later repair on these parasitics runs the router's
+# overflow rounds again for each cell that it adds (run r23, gdb), and its
+# hold repair took an hour for 297 endpoints.
 proc legalise_and_route {} {
   stage_time "legalising and incremental route"
   global_route -start_incremental
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
-  global_route -end_incremental -congestion_iterations 30 -allow_congestion -congestion_report_file $::stage_dir/overflow_repair.rpt
+  global_route -end_incremental -congestion_iterations 50 -congestion_report_file $::stage_dir/overflow_repair.rpt
   stage_time "incremental route done"
 }
 

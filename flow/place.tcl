@@ -12,9 +12,9 @@ set_clock_latency -max -45 $ram_clock_pins
 
 estimate_parasitics -placement
 
-# Slew, capacitance, fanout and long wires
+# Slew, capacitance and fanout
 set_max_fanout $repair_max_fanout [current_design]
-repair_design -max_wire_length $repair_max_wire_um -max_utilization [expr {100 * $max_utilization}]
+repair_design -max_utilization [expr {100 * $max_utilization}]
 
 # Legal rows
 detailed_placement

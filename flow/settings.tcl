@@ -124,9 +124,9 @@ set max_utilization 0.70
 # r20's extracted wires, nets of 42, 94 and 96 loads reached 337 to 425 ps at
 # their far pins from drivers whose own edges were 29 to 101 ps, where the
 # placement estimate had given them 87 to 169 ps. No stage after routing can
-# add the buffer that such a pin needs.
-set repair_max_fanout 24
-# Longest wire that the repairs before routing leave, in microns. Routes
-# detour: on run r20 a port buffer's net of 109 um between its pins was
-# routed over 171 um and reached 330 ps at its load.
-set repair_max_wire_um 100
+# add the buffer that such a pin needs. The limit of 40 splits nets of that
+# kind: 808 nets have more loads on run r23's placement without a limit (a
+# count on a scratch run). A limit of 24 split 1,691 nets with 3,271 buffers,
+# and left the global route stage's first route with 5.2 times the negative
+# setup slack and 1.3 times the hold endpoints of no limit (scratch runs).
+set repair_max_fanout 40
