@@ -152,6 +152,9 @@ legalise_and_route
 # that a long resistive wire adds to it on the way to far loads.
 # Legalising can move a new buffer away from its loads, so while pins remain
 # over the limit on the new routes the repair runs again, three times at most.
+# The slew repair buffers nets on critical paths too (in run r24 two BUFx16f
+# on a lane's fetch pointer tree took its setup from +30.2 ps to -61.5 ps),
+# so the timing repairs follow it in each round.
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
   set over [sta::max_slew_violation_count]
@@ -160,6 +163,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   repair_slew
+  repair_setup_hold
   legalise_and_route
 }
 
