@@ -287,3 +287,27 @@ is at the fast corner (FF). Area is the placed standard-cell area without the ma
      - n/a
      - n/a
      - r21_slew_repair.rst
+   * - r23
+     - b13a9b6 (flow of 9a0a69a) to the tree, then 3f5fdb9 (RTL c1d412e), from an empty build folder
+     - 4
+     - global route, stopped in its second incremental route, after a hold repair of 59 minutes on a route left with overflow
+     - -161.7 on the global route stage's first route, before its repairs (+4.9 after the tree)
+     - -47,343.7 on that route
+     - -43.5 on that route (+9.0 after the tree)
+     - 0 on the first route; 444 in 72 gcells after the first incremental route
+     - n/a
+     - n/a
+     - n/a
+     - r23_global_route.rst
+   * - r24
+     - 9fd9d93 (RTL c1d412e), from an empty build folder; continued at f283278 from the global route stage
+     - 4
+     - detailed route, ended by the session's stop
+     - +30.1 after the global route stage
+     - 0.0
+     - +10.0 after the global route stage
+     - 0 (27.61% of tracks on the first route; no overflow in the incremental routes)
+     - n/a
+     - n/a
+     - n/a (the stage reports 34,442 design area with the macros)
+     - r23_global_route.rst

@@ -16,7 +16,16 @@ GDS of the frozen design, and the ten RAM macros outlined
 (scripts/routed_picture.py). The kit-update ECO changed only cells'
 threshold flavours in place and no wire.
 
-**Status: not signed off for hand-off.** The present RTL (commit c1d412e,
+**Status: not signed off for hand-off.** `make signoff` from a clean
+checkout of the present commit has not reached a sign-off. The last
+finished layout is run r18 of commit 7c5cdc2, whose RTL carries a
+read-port sharing fault: after a record-port stop, a record-bound lane
+beside a fill-bound one sends 33.1 records per 100 cycles (bound 63.6) and
+the read bus takes up to 171.6 cycles per leaf (bound 132) at read
+latencies 20 to 100, and a set of three record-bound scans over 31
+leaves at read latency 100 sends 93.4 records per 100 cycles (bound 95) at
+both lane counts (bench runs lane_catchup and lane_three on that RTL;
+table below). The present RTL (commit c1d412e,
 design review, Changes after RTL freeze, F4) gives each lane a request
 window of what it decodes in one round trip of the read bus, and lets a lane
 behind its staging write first only while another lane has run dry, so a
@@ -32,15 +41,18 @@ sign-off run failed electrical: 80 pins over the 320 ps slew limit at SS
 (worst 407.5 ps), on three buffers of 42 to 96 loads and one port buffer's
 net of 109 um, whose slope comes from the routed wire. The swap stage can
 only strengthen a driver, and the estimates before routing had put those
-pins at 87 to 224 ps (runs/r21_slew_repair.rst). The flow now keeps nets to
-24 loads and 100 um of wire before routing and repairs slew last at global
-route with a 30% margin (commit 6d4a5b7), and after each legalising at
-global route routes every net again on placement parasitics (commits
-624b88f and 9a0a69a). Run r22, `make signoff` from an empty build folder
-at 624b88f and continued at 9a0a69a from the tree stage, was in its
-global route stage when the session stopped (its new route after the hold
-repair had not finished after about 18 minutes), so no routed block of
-this flow exists yet. Every layout, sign-off and ECO
+pins at 87 to 224 ps (runs/r21_slew_repair.rst). The flow now keeps nets to 40 loads
+before routing and repairs slew last at global route with a 30% margin,
+and at global route routes the touched nets again on placement parasitics
+with no overflow allowed, and repairs timing after that slew repair
+(commits 6d4a5b7 to f283278,
+runs/r21_slew_repair.rst and runs/r23_global_route.rst). No routed block
+of this flow exists yet: runs r21 to r23 did not get through the global
+route stage, and run r24, `make signoff` from a clean checkout of 9fd9d93
+and an empty build folder and continued at f283278 from the global route
+stage, got through the global route stage in 45 minutes with no overflow,
+setup +30.1 ps, hold +10.0 ps and no pin over the slew limit on its
+parasitics, and was in its detailed route when the session stopped. Every layout, sign-off and ECO
 figure below is still that of run r18, the layout of the previous RTL
 (commit 7c5cdc2, review table F3). Run r18 ran through the final stage, and
 then the kit-update ECO with the flow of 5b33799, which adds a step for
@@ -145,10 +157,17 @@ not signed off for hand-off and release 1.0 is not made:
   Run r20 routed with no marker and failed sign-off's electrical check on
   80 pins over the slew limit at SS and 104 at FF; its sign-off run was
   ended unfinished by a session stop, and its routing, DRC and clock
-  checks, ECO and views did not report. The flow's mend (runs/r21_slew_repair.rst)
-  has not yet been seen on a routed block: run r22 stopped in its global
-  route stage, in the new route after the hold repair, which had not
-  finished after about 18 minutes. The sign-off, ECO and
+  checks, ECO and views did not report. The flow's mend
+  (runs/r21_slew_repair.rst, runs/r23_global_route.rst) has not yet been
+  seen on a routed block: runs r21 to r23 did not get through the global
+  route stage, and run r24 was in its detailed route when the session
+  stopped. With no wire limit before
+  routing, a port buffer's long net like r20's fourth (109 um, 330.5 ps
+  routed, 179.2 ps on a global route) meets only the last slew repair at
+  global route and its 30% margin. The level-1 core_clk nets into the
+  clock gates came 18 to 52 ps later on the first global route than on
+  the placement estimate that the tree stage balances on, in r23 and its
+  scratch runs, which feeds the skew item below. The sign-off, ECO and
   view figures above, the picture and doc/integration.rst are still those
   of run r18 on the RTL of 7c5cdc2, and the committed views are r18's.
   r20's clock report misses the skew budget by more than r18's (52.1 ps at
